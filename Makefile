@@ -153,7 +153,7 @@ counts-top: $(TOP)/1_synth.v
 	$(PYTHON) scripts/cell_counts.py --max-slvt 0.35 $(TOP)/1_synth.v
 
 # What CI runs, in order. Every step runs, and any failure fails the whole.
-CI_STEPS := model-test spares-tests design-slice design-top place-slice slack-slice counts check-floorplan early-slice \
+CI_STEPS := model-test spares-tests plan-tests design-slice design-top place-slice slack-slice counts check-floorplan early-slice \
             final-slice slack-final-slice spares-slice reset-x scan-flush equiv-slice \
             synth-top counts-top place-top slack-top early-top final-top slack-final-top \
             figures-tests flat-timing utilization-slice slvt-slice clock-tree-slice channels-top slvt-top

@@ -8,7 +8,7 @@
 
 # Placement of either level redoes with the spare script
 $(SLICE)/5_place.hash: flow/lib/spares.tcl
-$(TOP)/5_place.hash: flow/lib/spares.tcl
+$(TOP)/5_1_global.hash: flow/lib/spares.tcl
 
 # Stage whose layout is checked; the last of each level unless given
 SPARES_SLICE_STAGE ?= 6_final

@@ -127,3 +127,17 @@ set hold_margin   10
 # Routing
 # ===========================================================================
 set route_iterations 64
+
+# ===========================================================================
+# Repeater plan
+# ===========================================================================
+# Nets whose pins span over plan_length um (half perimeter), with at most
+# plan_fanout loads, get a repeater every plan_spacing um of their route
+# through the free bands, on a grid of plan_pitch that keeps plan_clearance
+# from blocks and row ends.
+set plan_length    150
+set plan_fanout    64
+set plan_spacing   100
+set plan_pitch     5.4
+set plan_clearance 1.0
+set plan_buffer    BUFx8_ASAP7_75t_SL

@@ -36,9 +36,16 @@ $(TOP)/4_pdn.odb: $(TOP)/4_pdn.hash | $(TOP)/3_scan.odb
 	$(TOP_LAYOUT) $(LAYOUT_LOG) $(TOP)/4_pdn.log flow/seq_top/pdn.tcl
 	cmp $(TOP)/bumps.toml flow/seq_top/bumps.toml
 
-$(TOP)/5_place.hash: $(TOP)/4_pdn.hash flow/seq_top/place.tcl flow/seq_slice/scan_chains.tcl $(TOP_SETUP) FORCE
+# Global placement with the fences and spares, then the repeater plan and
+# repair
+$(TOP)/5_1_global.hash: $(TOP)/4_pdn.hash flow/seq_top/place_global.tcl flow/seq_slice/scan_chains.tcl $(TOP_SETUP) FORCE
 	$(content_hash)
-$(TOP)/5_place.odb: $(TOP)/5_place.hash | $(TOP)/4_pdn.odb
+$(TOP)/5_1_global.odb: $(TOP)/5_1_global.hash | $(TOP)/4_pdn.odb
+	$(TOP_LAYOUT) $(LAYOUT_LOG) $(TOP)/5_1_global.log flow/seq_top/place_global.tcl
+
+$(TOP)/5_place.hash: $(TOP)/5_1_global.hash flow/seq_top/place.tcl flow/seq_top/wire_plan.tcl scripts/wire_plan.py $(TOP_SETUP) FORCE
+	$(content_hash)
+$(TOP)/5_place.odb: $(TOP)/5_place.hash | $(TOP)/5_1_global.odb
 	$(TOP_LAYOUT) $(LAYOUT_LOG) $(TOP)/5_place.log flow/seq_top/place.tcl
 
 # ===========================================================================
@@ -99,3 +106,9 @@ $(TOP)/5_place.png: $(TOP)/5_place.odb flow/seq_top/image.tcl
 $(TOP)/6_final.png: $(TOP)/6_final.odb flow/seq_top/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/6_final.def IMAGE_PNG=$@ IMAGE_MACROS=fakeram7_256x256 \
 	  IMAGE_LEFS=$(SLICE)/views/seq_slice.lef openroad -gui -exit flow/seq_top/image.tcl
+
+# The repeater plan's tests: a small L of rows, a route along it, and bad
+# inputs that must fail
+.PHONY: plan-tests
+plan-tests:
+	PYTHONPYCACHEPREFIX=build/pycache $(PYTHON) -m unittest discover -s tests/wire_plan -v

@@ -14,12 +14,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # M1 and M2 follow the rows, M5 and M6 straps cross the slice, and the M6
 # straps are the slice's supply pins for the top's M7 straps. M5 runs at
-# half the M6 pitch, because at 5.4 um the rows of some 10 um bank channels
-# reached only one strap of a net, up to 5.4 um from a row end.
+# a third of the M6 pitch: at 5.4 um the rows of some 10 um bank channels
+# reached only one strap of a net, up to 5.4 um from a row end, and at
+# 2.7 um the memory clock buffers at those row ends still read 3.4 to
+# 4.0 mV at sign-off, against 3.5 mV.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 1.8 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -21,6 +21,7 @@ if {[llength $placement_buffers] > 0} {
 
 # Repeaters of the long nets along the bands, legalized
 source flow/seq_top/wire_plan.tcl
+plan_repeaters [plan_long_nets] $plan_buffer $plan_spacing plan
 detailed_placement
 
 # Port buffers and design repair

@@ -98,16 +98,19 @@ if {$route_stage eq "groute"} {
 lassign [split $signal_layers -] bottom_layer top_layer
 set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1]
 
-# A route that does not close stops after an hour with what is left, which
-# the final stage's check counts. At 45 minutes the router was cut off in
-# mid pass with 2,127 nets left open, and it ended on its own at 57.
-set route_time_limit 3600
+# A route that does not close ends after its iteration route_iterations,
+# with what is left, which the final stage's check counts. On run 4 the
+# violations stood at about 1,000 from the 12th iteration on (53 minutes),
+# and the hour's limit then cut the router off in mid pass with 21,907,
+# most of them nets left open. The time limit stays as a bound.
+set route_time_limit 4200
 
 if {$route_stage eq "route"} {
   if {![grt::have_routes]} {
     error "route: $previous_stage has no global routes"
   }
-  detailed_route -output_drc $build_dir/6_3_route_drc.rpt -droute_time_limit $route_time_limit {*}$route_args
+  detailed_route -output_drc $build_dir/6_3_route_drc.rpt -droute_end_iter $route_iterations \
+    -droute_time_limit $route_time_limit {*}$route_args
 
   # Further calls go on from the wires left, and a first one took the
   # violations from 184 to 83 in 7 minutes. They run only on a route that

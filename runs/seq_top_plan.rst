@@ -1,0 +1,182 @@
+Top repeater plan and the clock tree on global routes
+=====================================================
+
+The top's placement missed by 431.8 ps on run 3 (commit b612855). The
+worst paths ran from the west band, where the host-side units stand, to the
+far stages of slice 3 in the south band and to slice 0's stage column. Each
+ran through 20 to 30 repair buffers. This record gives the cause, the
+repeater plan that removed it, and what the global routes then showed. The
+placement, clock tree and global route runs below were made with eight or
+six threads in scratch folders from the flow's own stage scripts, on the
+frozen RTL, unless a row names another commit.
+
+1 Cause
+-------
+
+The buffers of the worst path on run 3, from ``u_time.output_held_q[25]``
+to ``u_time.g_far[3].held_q[25]``, stood at the places below. The net
+leaves the west band at its south end, runs east to the bus channel, up
+the channel to the level of slice 1, back down and west to the west band,
+up it again and finally east along the south band to the far stage.
+
+======================== =========== ============ ===========
+Cells                    x (um)      y (um)       Delay (ps)
+======================== =========== ============ ===========
+output_held_q to INVx6   58 to 67    365          109
+3 buffers down the band  69 to 74    329 to 173   107
+3 buffers east           95 to 286   58           156
+5 buffers up and down    381         76 to 327    220
+4 buffers west           335 to 141  57 to 49     204
+3 buffers up and down    74          94 to 179    103
+5 buffers east           103 to 338  57 to 55     215
+======================== =========== ============ ===========
+
+Design repair buffers a long net along a Steiner tree over its pins. Such a
+tree crosses the slices, where no cell can stand, and legalization moves
+each buffer to the nearest free row, at a slice's edge. The net then joins
+buffers in the order of the tree, not of the bands, and runs about 2,000 um
+for a distance of 600 um. The host split's payload to slice 0's stage, the
+second worst path, went the same way through the bus channel and back.
+
+2 Repeater plan
+---------------
+
+Placement is split into two stages. ``5_1_global`` holds the fences, the
+spares, the timing-driven global placement and the scan stitching.
+``5_place`` then takes out the 15,226 buffers that the timing-driven
+placement put in (on the same kind of trees), and plans every signal net
+whose pins span 150 um or more (``flow/seq_top/wire_plan.tcl``,
+``scripts/wire_plan.py``):
+
+- The free area is a grid of 5.4 um over the rows, less the slices, the
+  memories, the plain channels and the strip between slice 3 and the notch,
+  1 um clear of their edges.
+- Each net is grown as a tree from its driver over that grid, the nearest
+  sink first, each sink joined to the tree by its shortest path.
+- A repeater (BUFx8 in SLVT) goes every 100 um along the tree, and each sink
+  hangs on the last repeater above it.
+
+Port buffering and design repair follow as before, and setup repair may
+take out the repeaters that timing does not need. The script's tests
+(``make plan-tests``, in CI) route a net and a bus around a block in a small
+L of rows and check that bad input, a pin far from any free point and a
+sink cut off from its driver each fail.
+
+3 Placement
+-----------
+
+The table lists the variants that were placed, with the worst setup slack
+at SS on placement estimates and ideal clocks. The first four share the
+global placement of run 3's netlist and slice views; run 4 and the last row
+were placed again on the slice with M5 straps at 1.8 um.
+
+============================================= ======== ========== =========
+Variant                                       Nets     Repeaters  WNS (ps)
+============================================= ======== ========== =========
+run 3, no plan                                --       --         -431.8
+A: plan over the placement's buffers, 80 um   5,306    38,421     +21.5
+B: placement's buffers out, 100 um, kept      2,831    12,591     +26.1
+C: placement's buffers out, 100 um            2,831    12,591     +21.0
+run 4: C on the new slice                     2,892    12,721     +30.6
+D: C with a cost on crowded grid points       2,892    15,092     +22.3
+============================================= ======== ========== =========
+
+In A, repair removed 39,142 buffers, most of them repeaters of the plan,
+and in B repair was barred from removing any. C is the flow as committed.
+The traced paths now keep to the bands: ``u_time.output_held_q[1]``
+reaches ``g_far[3].held_q[1]`` through six buffers, down the west band and
+east along the south band, with +47.2 ps. In C the shortest paths put
+7,081 of the south band's repeaters in one row under the slices' bottom
+edge. D raises a grid point's cost with the planned nets that pass it
+(doubled at 40), which spread them over all ten rows of the band, but it
+changed neither the crowding nor the slack on the global routes and made
+hold worse there (-157.9 ps at FF), so it was left out.
+
+4 Global routes
+---------------
+
+On the global routes the top misses by far more than on placement
+estimates. The table gives the worst setup slack at SS after the clock
+tree (estimates) and after the global route, before and after repair.
+
+============================================= ======== ========= ========
+Variant                                       Tree     Routes    Repaired
+============================================= ======== ========= ========
+run 3, no plan                                --       --        -413.9
+A                                             -222.7   -467.2    -340.2
+B                                             -78.1    -641.9    -481.0
+C                                             -66.7    -406.5    -407.7
+run 4                                         -58.7    -585.6    -459.2
+D                                             -56.5    -413.0    -456.5
+============================================= ======== ========= ========
+
+Two causes stand out.
+
+Clock tree. After the tree the top's registers are clocked within 55 to
+69 ps of each other at SS. On the global routes every region comes later,
+and not by the same amount, as the mean arrivals by region on run 4 show:
+
+=============================== =========== ============= =============
+Registers                       Count       Tree (ps)     Routes (ps)
+=============================== =========== ============= =============
+west band                       10,791      817.2         1,022.6
+south band, far stages          1,791       816.9         1,155.4
+east of slice 3                 1,743       818.4         1,115.9
+=============================== =========== ============= =============
+
+The tree's trunk is a chain of BUFx12f cells down the west band and along
+the south band. Each of its stages takes 33 to 40 ps on the estimates and
+48 to 100 ps on the routes, with 1.5 to 2.8 times the load, because the
+router takes these nets round the crowded cells and through several
+layers. A net of 92 um under slice 2 had guides on M2 to M6 with more than
+40 layer changes. The far stages are reached through the longest part of
+that trunk, so they come about 130 ps after the west band, and the paths
+from the far stages back to the west band and on to slice 3 lose that.
+
+Crowding. The global router reads 4.8 to 5.0% of the die above what
+detailed routing fills, in the rows of the south band under the slices'
+bottom edges, in the west band beside the slices' host pins, and east of
+slice 3, where the 1,172 host-side signals of slice 3 turn north from the
+south band. The net from ``plan_6963`` at (688, 55) um to slice 3's stage
+column at (755, 128) um had 530 um of guides, 351 um of them on M7 over
+slice 3, for a distance of 140 um.
+
+The following were tried on the global routes. The table gives the worst
+setup slack after repair against that of the variant it started from, and
+the skew over the top's core_clk registers.
+
+=================================== ======= ============ ========== ==========
+Change                              On      Repaired     Before     Skew (ps)
+=================================== ======= ============ ========== ==========
+clock wire values of the platform   A       -340.2       -340.2     160.8
+tree without non-default rules      C       -411.4       -407.7     143.6
+trunks to the far stages, slice 3   C       -398.7       -407.7     197.3
+routed tree evened out              A       -427.9       -340.2     86.5
+evened out, slice pins trimmed      run 4   -377.5       -459.2     253.2
+east band 75.6 um (die 830.4 um)    run 4   -405.8       -459.2     239.0
+=================================== ======= ============ ========== ==========
+
+The tree builder did not take up the platform's clock wire values, and
+built the same tree. A trunk of repeaters built ahead of it, to buffers of
+its own at the middle of the far stages and of slice 3's column, was moved
+and balanced again by the builder, and the whole tree came 210 ps later at
+SS with the far stages still 130 ps after the west band. Evening out the
+routed tree (``repair_clock_tree -max_skew 40``) brought the top's registers
+within 89 ps but left the slices' pins up to 92 ps early; on run 4 it
+changed no cell. The wider east band left the crowding at 4.9% of the die.
+
+5 Run 4 to GDS
+--------------
+
+Run 4 is ``make final-top`` with the repeater plan as committed (C), on
+the slice with M5 straps at 1.8 um.
+
+(figures to come)
+
+6 Not run or not checked
+------------------------
+
+The variants of sections 3 and 4 ran in scratch folders; only run 4 went
+through detailed routing. No extraction of the routed top exists, so no
+figure after detailed routing is given. The clock figures by region come
+from the flow's estimates and global routes, not from an extraction.

@@ -180,11 +180,19 @@ if {$route_stage eq "final"} {
   for {set round 1} {$round <= 3} {incr round} {
     set worst_setup [worst_of {ss ss_shift} max]
     set worst_hold  [worst_of {ss ff ss_shift ff_shift} min]
-    puts [format "final: before ECO round %d, setup %.1f ps, hold %.1f ps" $round $worst_setup $worst_hold]
-    if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin / 2.0} break
+    set slew_over   [sta::max_slew_violation_count]
+    puts [format "final: before ECO round %d, setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
+      $round $worst_setup $worst_hold $slew_over]
+    if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin / 2.0 && $slew_over == 0} break
 
+    # Hold buffers of an earlier round can sit far from their loads, and
+    # their inputs then break the cells' 320 ps slew limit on the extracted
+    # wires, so design repair runs first.
     set before [net_pins]
     global_route -start_incremental
+    if {$slew_over > 0} {
+      repair_design
+    }
     if {$worst_setup < $setup_margin} {
       set_opt_config -area_per_period 20
       repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup,swap"
@@ -225,6 +233,7 @@ if {$route_stage eq "final"} {
     read_constraints
   }
   puts "final: $router_violations violations left by the router"
+  puts "final: [sta::max_slew_violation_count] pins over the slew limit"
 
   # Fill
   # Fillers of all three threshold flavours, since a gap is filled in the

@@ -153,7 +153,7 @@ counts-top: $(TOP)/1_synth.v
 	$(PYTHON) scripts/cell_counts.py --max-slvt 0.35 $(TOP)/1_synth.v
 
 # What CI runs, in order. Every step runs, and any failure fails the whole.
-CI_STEPS := model-test spares-tests design-slice design-top place-slice slack-slice counts check-floorplan early-slice \
+CI_STEPS := model-test spares-tests proof-reserve design-slice design-top place-slice slack-slice counts check-floorplan early-slice \
             final-slice slack-final-slice spares-slice reset-x scan-flush equiv-slice \
             synth-top counts-top place-top slack-top early-top final-top slack-final-top \
             figures-tests flat-timing utilization-slice slvt-slice clock-tree-slice channels-top slvt-top
@@ -175,6 +175,23 @@ model:
 # Reference model's own tests; the bytecode goes to build/
 model-test:
 	PYTHONPYCACHEPREFIX=build/pycache $(PYTHON) -m unittest discover -s tests/model
+
+# ===========================================================================
+# Formal proofs
+# ===========================================================================
+# The credit bound must be proved, and the same proof one credit tighter
+# must fail on that bound, so that a proof that can no longer fail is seen
+PROOF := build/formal
+
+.PHONY: proof-reserve
+
+proof-reserve:
+	@mkdir -p $(PROOF)
+	cd formal && sby -f -d $(CURDIR)/$(PROOF)/reserve_bound reserve.sby bound
+	cd formal && sby -f -d $(CURDIR)/$(PROOF)/reserve_tight reserve.sby tight; status=$$?; \
+	if [ $$status -ne 2 ]; then echo "proof-reserve: tight bound ended with $$status, not a failure"; exit 1; fi
+	grep -q "failed assertion .*reserve_bound" $(PROOF)/reserve_tight/logfile.txt
+	@echo "proof-reserve: bound proved, tight bound fails"
 
 # ===========================================================================
 # Sign-off

@@ -69,7 +69,7 @@ memory paths are estimates.
 | Slice starting utilization | 63% | 64.1% at the floorplan (listed miss), 74.8% routed | `make utilization-slice` |
 | Slice clock insertion and spread, core_clk | none | 322.5 to 400.7 ps at SS, 208.0 to 259.1 ps at FF | `make clock-tree-slice` |
 | Plain channels between slices | at most 12 um | 4.86 um | `make channels-top` |
-| Mutants caught, all modules and control | 85% and 70% | slice 29 of 30 and 20 of 20, top 27 of 30 and 20 of 20 | sign-off mutants check on the bench of 5c24c22 |
+| Mutants caught, all modules and control | 85% and 70% | slice 29 of 30 and 20 of 20, top 27 of 30 and 20 of 20; the slice's survivor is proven equivalent | sign-off mutants check on the bench of 5c24c22; `make proof-reserve` |
 | RTL lines and branches covered | 90% | pass at both levels | sign-off, a4cecc6; `make ci` |
 | Spare cells, and the farthest cell from a spare of each type | at least 2% of logic cells, within 25 um | slice 3,240 (2.64% of 122,880) after routing, 18.2 um; top 2,618 (4.48% of 58,388) at placement, 20.0 um | `make spares-slice`, `make spares-top SPARES_TOP_STAGE=5_place` |
 
@@ -80,6 +80,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tests and the spare check's tests; the
+formal proof of the replay engine's credit bound (`make proof-reserve`); the
 sign-off command's lock, design, bench, coverage and mutants checks at both
 levels; the slice from synthesis through placement, clock tree, routing
 and the GDS merge, with its cell-count, floorplan, spare and scan checks,
@@ -97,16 +98,18 @@ figures. Only SIGNOFF PASS from that command counts as signed off.
 
 The project needs the installed ASAP7 kit and OpenROAD flow scripts
 (`$FLOW_HOME`), the sign-off command `signoff`, Verilator, OpenROAD, Python 3,
-rumur for `make model`, and the synthesis, layout, simulation and equivalence
+rumur for `make model`, SymbiYosys with Yosys, Yices and ABC for
+`make proof-reserve`, and the synthesis, layout, simulation and equivalence
 tools that `tools/README.rst` lists with their versions and the steps they run.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, floorplan, integration notes, design review, protocol model results |
+| `doc/` | specification, interface, floorplan, integration notes, design review, protocol model results, formal proofs |
 | `rtl/` | SystemVerilog of both levels, wrappers, own memory models |
 | `tb/` | self-checking top-level testbench |
+| `formal/` | formal proof of the replay credit bound, with its checker and clock gate model |
 | `model/` | Python reference model and the Murphi protocol models |
 | `tests/` | reference-model tests and their cases, reset and scan harnesses |
 | `flow/` | constraints by level and mode, and the layout scripts by level and stage |

@@ -179,8 +179,8 @@ model-test:
 # ===========================================================================
 # Formal proofs
 # ===========================================================================
-# The credit bound must be proved, and the same proof one credit tighter
-# must fail on that bound, so that a proof that can no longer fail is seen
+# The credit bound must be proved. The same proof one credit tighter must
+# fail on that bound, which shows that the proof can still fail.
 PROOF := build/formal
 
 .PHONY: proof-reserve

@@ -857,6 +857,38 @@ module seq_tb;
     end
   endtask
 
+  // BeginSeqNo, then EndSeqNo, of one to nine digits closing at every lane
+  // of the third beat, for a session with nothing held
+  task automatic request_field_lengths(input int local_session);
+    for (int end_swept = 0; end_swept < 2; end_swept++)
+      for (int digits = 1; digits <= 9; digits++)
+        for (int lane = 0; lane < BEAT_BYTES; lane++)
+          for (int s = 0; s < SLICES; s++) begin
+            int session = session_of(s, local_session);
+            string tag = end_swept ? "16" : "7";
+            string text = digit_text(digits);
+            longint value = longint'(text.atoi());
+            longint begin_seq;
+            longint end_seq;
+            seq_tb_pkg::byte_q_t body;
+            if (end_swept) begin
+              end_seq = value;
+              begin_seq = $urandom_range(int'(value), 1);
+            end else begin
+              begin_seq = value;
+              end_seq = (lane % 4 == 1) ? 0 : begin_seq + $urandom_range(99, 0);
+              if (end_seq > SEQ_MODULUS - 1)
+                end_seq = SEQ_MODULUS - 1;
+            end
+            body = field_body("2", 2 * BEAT_BYTES + lane - tag.len() - digits - 2);
+            append_field(body, {tag, "=", text});
+            append_field(body, end_swept ? $sformatf("7=%0d", begin_seq) : $sformatf("16=%0d", end_seq));
+            append_field(body, $sformatf("34=%0d", exchange_seq[session]));
+            model::queue_inbound_body(session, body, REASON_NO_MESSAGE, begin_seq - 1);
+            exchange_seq[session]++;
+          end
+  endtask
+
   task automatic test_stamping();
     longint starts[4] = '{64'd1, 64'd99999999, 64'd999999998, 64'd123456789};
     backpressure(0, 100, 100, 0);
@@ -983,7 +1015,7 @@ module seq_tb;
 
     // Inbound fields at every byte offset, one-beat messages
     for (int s = 0; s < SLICES; s++)
-      for (int l = 10; l < 14; l++)
+      for (int l = 10; l < 15; l++)
         counter_set(session_of(s, l), 1, 1);
     wait_quiet();
     seq_field_offsets(10);
@@ -992,6 +1024,8 @@ module seq_tb;
     single_beat_inbound(12, 13);
     request_field_offsets(13);
     wait_quiet();
+    request_field_lengths(14);
+    wait_quiet(40000);
     check_counters("after the inbound field offsets");
   endtask
 
@@ -1816,6 +1850,27 @@ module seq_tb;
     wait_quiet();
   endtask
 
+  // Gap fill whose first replaced message is overwritten while the walk
+  // crosses 400 one-beat entries. That message is about 53,000 bytes behind
+  // the writer at the request and 69,000 at the gap fill's grant, while the
+  // session's next message stays intact, so the run is referred from its
+  // first MsgSeqNum.
+  task automatic gap_fill_overtaken(input int slice);
+    int session = session_of(slice, 4);
+    int filler = session_of(slice, 5);
+    counter_set(session, 500, exchange_seq[session]);
+    send_live(session, 100, 1'b1);
+    for (int i = 0; i < 400; i++)
+      send_short(filler, $urandom_range(32, 29));
+    send_live(session, 100);
+    fill_bytes(filler, 40500);
+    wait_quiet();
+    request_resend(session, 500, 0, REASON_OVERWRITTEN, 499);
+    for (int i = 0; i < 16; i++)
+      send_live(filler, 1024);
+    wait_quiet();
+  endtask
+
   // Tail passing the counter-set marks of every session. All marks take
   // one entry, and the requests come 960 entries later, where a mark left
   // valid would wrap to just ahead of the head and its request would be
@@ -1860,6 +1915,8 @@ module seq_tb;
       walk_overtaken(s);
     for (int s = 0; s < SLICES; s++)
       gap_fill_beyond_grant(s);
+    for (int s = 0; s < SLICES; s++)
+      gap_fill_overtaken(s);
     marks_overtaken();
     check_counters("after the window cases");
   endtask

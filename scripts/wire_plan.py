@@ -25,6 +25,7 @@ no free grid point within reach or a sink cannot be reached.
 
 import argparse
 import collections
+import heapq
 import math
 import sys
 
@@ -93,24 +94,32 @@ class Grid:
             yield node + self.nx
 
 
-def path_to_tree(grid, start, tree):
-    """Shortest grid path from start to any node of tree, start first"""
+def path_to_tree(grid, start, tree, usage, capacity):
+    """Cheapest grid path from start to any node of tree, start first.
+
+    A node costs more the more planned nets already pass it, so that the
+    routes of a bus spread over the width of a band instead of all taking
+    the shortest way along a block's edge."""
     if start in tree:
         return [start]
+    cost = {start: 0.0}
     parent = {start: None}
-    queue = collections.deque([start])
-    while queue:
-        node = queue.popleft()
+    heap = [(0.0, start)]
+    while heap:
+        here, node = heapq.heappop(heap)
+        if here > cost[node]:
+            continue
+        if node in tree:
+            path = [node]
+            while parent[path[-1]] is not None:
+                path.append(parent[path[-1]])
+            return path[::-1]
         for other in grid.neighbours(node):
-            if other in parent:
-                continue
-            parent[other] = node
-            if other in tree:
-                path = [other]
-                while parent[path[-1]] is not None:
-                    path.append(parent[path[-1]])
-                return path[::-1]
-            queue.append(other)
+            step = 1.0 + (usage.get(other, 0) / capacity) ** 2
+            if here + step < cost.get(other, math.inf):
+                cost[other] = here + step
+                parent[other] = node
+                heapq.heappush(heap, (here + step, other))
     return None
 
 
@@ -126,7 +135,7 @@ def distances(grid, start):
     return dist
 
 
-def plan_net(grid, driver, sinks, spacing, reach):
+def plan_net(grid, driver, sinks, spacing, reach, usage, capacity):
     """Repeaters of one net: list of (id, x, y, parent) and sink -> parent"""
     root = grid.nearest(*driver, reach)
     if root is None:
@@ -144,11 +153,14 @@ def plan_net(grid, driver, sinks, spacing, reach):
     for node in sorted(sink_nodes, key=lambda n: dist.get(n, math.inf)):
         if node not in dist:
             raise LookupError("sink at (%.2f, %.2f) cannot be reached" % grid.point(node))
-        path = path_to_tree(grid, node, up)
+        path = path_to_tree(grid, node, up, usage, capacity)
         # path runs from the sink to a tree node
         for child, parent in zip(path, path[1:]):
             if child not in up:
                 up[child] = parent
+
+    for node in up:
+        usage[node] = usage.get(node, 0) + 1
 
     down = collections.defaultdict(list)
     for node, parent in up.items():
@@ -219,16 +231,20 @@ def main():
                         help="wire between repeaters, um")
     parser.add_argument("--reach", type=float, default=20.0,
                         help="farthest a pin may lie from its grid point, um")
+    parser.add_argument("--capacity", type=float, default=40.0,
+                        help="planned nets through a grid point at which its cost has doubled")
     args = parser.parse_args()
 
     with open(args.input) as stream:
         core, rows, blocks, nets = read_input(stream)
     grid = Grid(core, rows, blocks, args.pitch, args.clearance)
     total = 0
+    usage = {}
     with open(args.output, "w") as out:
         for net, driver, sinks in nets:
             try:
-                buffers, sink_parent = plan_net(grid, driver, sinks, args.spacing, args.reach)
+                buffers, sink_parent = plan_net(grid, driver, sinks, args.spacing, args.reach,
+                                                 usage, args.capacity)
             except LookupError as error:
                 fail("net %s: %s" % (net, error), 3)
             for bid, x, y, parent in buffers:

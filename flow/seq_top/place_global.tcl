@@ -158,6 +158,19 @@ set spare_pitch  34.0
 set spare_counts {inv 2 buf 1 nand 2 nor 1 and 1 or 1 aoi 1 oai 1 xor 1 ao 1 core 1 ring 1}
 source flow/lib/spares.tcl
 
+# Keep-out strips under the slices' bottom edges
+# The router runs out of room in the rows under slices 2 and 3, where the
+# legalizer put the buffers of timing-driven placement that landed on the
+# slices. Soft blockages keep global placement out of 12 rows there.
+set keepout_depth 3.24
+foreach number [lsort [array names slice_box]] {
+  lassign $slice_box($number) x1 y1 x2 y2
+  if {$y1 > $lowest} continue
+  set strip [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round(($y1 - $keepout_depth) * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $strip setSoft
+}
+
 # Global placement, then the top's own scan chains by location
 global_placement -density $place_density -timing_driven
 release_spares

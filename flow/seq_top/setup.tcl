@@ -134,10 +134,12 @@ set route_iterations 12
 # Nets whose pins span over plan_length um (half perimeter), with at most
 # plan_fanout loads, get a repeater every plan_spacing um of their route
 # through the free bands, on a grid of plan_pitch that keeps plan_clearance
-# from blocks and row ends.
+# from blocks and row ends. A grid point's cost doubles once plan_capacity
+# planned nets pass it, which spreads a bus over the width of its band.
 set plan_length    150
 set plan_fanout    64
 set plan_spacing   100
 set plan_pitch     5.4
 set plan_clearance 1.0
+set plan_capacity  40
 set plan_buffer    BUFx8_ASAP7_75t_SL

@@ -100,7 +100,7 @@ proc plan_repeaters {nets master spacing prefix} {
 
   set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
   puts [exec $python scripts/wire_plan.py --pitch $::plan_pitch --spacing $spacing \
-    --clearance $::plan_clearance $plan_in $plan_out]
+    --clearance $::plan_clearance --capacity $::plan_capacity $plan_in $plan_out]
 
   # Repeaters, in the order of the plan, which lists a buffer after its
   # parent

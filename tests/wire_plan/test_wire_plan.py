@@ -1,5 +1,6 @@
 """Tests of the repeater plan on a small L of free rows around one block"""
 
+import collections
 import os
 import subprocess
 import sys
@@ -50,6 +51,16 @@ class WirePlan(unittest.TestCase):
             seen.add(line[2])
         sinks = [line for line in plan if line[0] == "sink"]
         self.assertEqual(sinks, [["sink", "7", "0", buffers[-1][2]]])
+
+    def test_bus_spreads_over_the_band(self):
+        # Forty equal nets: without the cost every net puts its repeaters
+        # on the same grid points (40 at each); with a capacity of 5 no
+        # point takes more than a few.
+        nets = ["net %d 20 190 0 190 20" % number for number in range(40)]
+        result, plan = run(LAYOUT + nets, "--spacing", "60", "--capacity", "5")
+        self.assertEqual(result.returncode, 0, result.stderr)
+        points = collections.Counter((line[3], line[4]) for line in plan if line[0] == "buffer")
+        self.assertLessEqual(max(points.values()), 10)
 
     def test_near_sink_stays_on_driver(self):
         result, plan = run(LAYOUT + ["net 1 20 20 0 25 30 1 20 190"], "--spacing", "60")

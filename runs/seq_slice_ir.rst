@@ -137,7 +137,53 @@ The placement was redone with the new grid, so the setup difference holds
 placement noise as well as the grid's share of M5. The VDD and VSS M2
 rails, the M6 pins and the top's view of them are unchanged.
 
-5 Not checked
+5 Straps at 1.8 um
+------------------
+
+The whole sign-off run of a4cecc6 then failed ir on VDD with 4.02 mV
+(0.575%) at ``clkbuf_leaf_0_clkmem_030759`` (81.864, 142.29), a memory
+clock buffer at the end of a bank channel row, and passed VSS with 0.374%.
+The core's M5 straps now run at 1.8 um, a third of the M6 pitch, so that
+each 5.4 um of a channel row reaches one more pair. The slice was placed
+and routed again (``make final-slice``, eight threads) and the sign-off
+command run whole on it (``make signoff-slice``, six jobs).
+
+====================================== ============== ==============
+Figure                                 M5 at 2.7 um   M5 at 1.8 um
+====================================== ============== ==============
+M5 usage (global route)                30.00%         33.76%
+Die above detailed capacity            34.2%          34.2%
+Tightest area                          131%           133%
+Router violations                      0              0
+Detailed route time                    3.7 min        23.4 min
+VDD drop, sign-off                     4.02 mV        2.23 mV
+VDD drop on standard cells             4.02 mV        1.78 mV
+VSS drop, sign-off                     2.62 mV        2.16 mV
+====================================== ============== ==============
+
+Both worst points now lie in the counter memory ``u_session_ctr.u_ctr_in``
+at (76.054, 162.96) um, whose own straps are unchanged. The drop is 0.32%
+of the 0.7 V that sign-off takes, and 0.35% of the specification's 0.63 V.
+The extra straps cost the router six times the time to clear its last
+violations.
+
+On this layout (1ba0ca5) sign-off's electrical check failed on three pins
+over the cells' 320 ps slew limit, at the input of a hold buffer added by
+the final stage (393 ps at SS) and at ``g_replay[0].u_replay.time_q[37]/D``;
+all 26 other checks passed. The final stage's ECO rounds judged only setup
+and hold. They now also count the pins over a slew limit, run design
+repair first where there are any, and report the count at the end. Its
+first round cleared the three pins, and the whole run on 607867c passed::
+
+    PASS  electrical   13 of 13 items passed, 1335 s
+    PASS  ir           2 of 2 items passed, 2790 s
+    SIGNOFF PASS seq_slice: 27 passed; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults, record
+
+It gave setup +12.0 ps at SS and hold +8.6 ps at FF, 168.3 mW at the
+workload and the same drop as the table above.
+
+6 Not checked
 -------------
 
 The estimate uses no workload, and its ratio to sign-off was taken on one

@@ -26,6 +26,8 @@ seq_slice c2  f4fc29c    GDS            +11.9     0         +10.2     0         
 seq_slice c3  cd45dba    detailed route -49.9     -1.83     +9.8      0          1,370              Port slice timing closure, 4
 seq_slice c4  ed11747    GDS            +16.0     0         +10.5     0          0                  Port slice timing closure, 4
 seq_slice s1  a4cecc6    sign-off       +9.4      0         +9.1      0          0      19,294      Port slice timing closure, 6
+seq_slice s2  1ba0ca5    sign-off       +12.3     0         +8.6      0          0      19,878      Port slice power grid, 5
+seq_slice s3  607867c    sign-off       +12.0     0         +8.6      0          0      19,878      Port slice power grid, 5
 seq_top   2   working    placement      -390.4    -30.6     not timed 9,626      --                 Top placement, run 2
 seq_top   9   c9d795d    placement      -91.5     -0.24     not timed 2          --                 Top placement, run 9
 seq_top   ci  6f195e4    placement      -40.2     -0.11     not timed not run    --                 this table (make ci)
@@ -35,6 +37,8 @@ seq_top   12  working    placement      -22.4     -0.02     not timed not run   
 seq_top   1r  working    detailed route -320.9    -284.0    -74.1     0          2,889              Top clock tree and routing
 seq_top   2r  working    detailed route -317.4    -286.4    -74.1     0          184                Top clock tree and routing
 seq_top   3r  b612855    GDS            -413.9    -408.6    -94.7     0          3,233              Top clock tree and routing, 6
+seq_top   4   58aaafc    GDS            -459.2    -365.6    -79.0     0          21,905             Top repeater plan, 5
+seq_top   ci2 64c1efc    GDS            -328.3    -293.0    -74.0     0          35                 Top repeater plan, 6
 ========= === ========== ============== ========= ========= ========= ========== ====== =========== ===============================
 
 Runs marked "working" were made on a working tree between commits while
@@ -45,8 +49,11 @@ figures are those of all path groups together; its own registers met with
 +5.2 ps in run 9, and what misses lies on paths out of the slices, timed by
 slice views from placement.
 
-Top routing runs 1r and 2r give WNS, TNS and hold on the global routes,
-because neither reached an extraction after detailed routing. Their slice
+Top routing runs 1r, 2r, 3r, 4 and ci2 give WNS, TNS and hold on the
+global routes, because none reached an extraction after detailed routing.
+Run ci2 is CI's own run from a clean checkout. Slice
+runs s2 and s3 are whole sign-off runs; s2 failed only its electrical
+check, and s3 gave SIGNOFF PASS. Their slice
 views come from the routed slice, and their placement is run 12's. Top
 runs 10 to 2r were made with the flow of the record's commits on the RTL
 of 7a5f14d, before the top's spare cells and the slice's first-beat flag.

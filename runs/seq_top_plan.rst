@@ -52,7 +52,9 @@ whose pins span 150 um or more (``flow/seq_top/wire_plan.tcl``,
   memories, the plain channels and the strip between slice 3 and the notch,
   1 um clear of their edges.
 - Each net is grown as a tree from its driver over that grid, the nearest
-  sink first, each sink joined to the tree by its shortest path.
+  sink first, each sink joined to the tree by its cheapest path. A point's
+  cost doubles once 40 planned nets pass it, so that a bus spreads over the
+  width of its band.
 - A repeater (BUFx8 in SLVT) goes every 100 um along the tree, and each sink
   hangs on the last repeater above it.
 
@@ -79,18 +81,20 @@ B: placement's buffers out, 100 um, kept      2,831    12,591     +26.1
 C: placement's buffers out, 100 um            2,831    12,591     +21.0
 run 4: C on the new slice                     2,892    12,721     +30.6
 D: C with a cost on crowded grid points       2,892    15,092     +22.3
+E: D with keep-out strips under the slices    2,881    14,994     +18.2
+F: C with keep-out strips under the slices    --       --         -22.9
 ============================================= ======== ========== =========
 
 In A, repair removed 39,142 buffers, most of them repeaters of the plan,
-and in B repair was barred from removing any. C is the flow as committed.
-The traced paths now keep to the bands: ``u_time.output_held_q[1]``
-reaches ``g_far[3].held_q[1]`` through six buffers, down the west band and
-east along the south band, with +47.2 ps. In C the shortest paths put
-7,081 of the south band's repeaters in one row under the slices' bottom
-edge. D raises a grid point's cost with the planned nets that pass it
-(doubled at 40), which spread them over all ten rows of the band, but it
-changed neither the crowding nor the slack on the global routes and made
-hold worse there (-157.9 ps at FF), so it was left out.
+and in B repair was barred from removing any. The traced paths now keep to
+the bands: ``u_time.output_held_q[1]`` reaches ``g_far[3].held_q[1]``
+through six buffers, down the west band and east along the south band,
+with +47.2 ps. In C the shortest paths put 7,081 of the south band's
+repeaters in one row under the slices' bottom edge. D raises a grid
+point's cost with the planned nets that pass it (doubled at 40), which
+spread them over all ten rows of the band. E adds soft placement
+blockages over the 12 rows under slices 2 and 3 to D, and F adds them to
+C. E is the flow as committed.
 
 4 Global routes
 ---------------
@@ -108,7 +112,16 @@ B                                             -78.1    -641.9    -481.0
 C                                             -66.7    -406.5    -407.7
 run 4                                         -58.7    -585.6    -459.2
 D                                             -56.5    -413.0    -456.5
+E                                             -47.2    -405.0    -290.5
+F                                             -57.8    -594.0    -402.5
 ============================================= ======== ========= ========
+
+E and F were timed with the slice's slow view of 607867c but its fast view
+of a4cecc6, so their hold figures are left out. Only E, the spreading and the
+blockages together, gained on the global routes. There the tightest area
+moved from the rows under slice 3 (584.8, 59.3 um, 120%) into the band
+(258.8, 43.3 um, 119%), but the share of the die above what detailed
+routing fills stayed at 5.0%.
 
 Two causes stand out.
 
@@ -139,7 +152,13 @@ bottom edges, in the west band beside the slices' host pins, and east of
 slice 3, where the 1,172 host-side signals of slice 3 turn north from the
 south band. The net from ``plan_6963`` at (688, 55) um to slice 3's stage
 column at (755, 128) um had 530 um of guides, 351 um of them on M7 over
-slice 3, for a distance of 140 um.
+slice 3, for a distance of 140 um. The placement density map of run 4
+(``runs/seq_top_place.png``) shows most of the south band's cells in a strip
+a few rows tall under the slices' bottom edges. After the global placement
+that strip holds the timing-driven placement's own buffers, legalized off
+the slices; after the repeater plan it holds the repeaters of C, whose
+shortest paths run along the slices' edges, and the far stages' cells that
+repair moved towards them.
 
 The following were tried on the global routes. The table gives the worst
 setup slack after repair against that of the variant it started from, and
@@ -168,15 +187,84 @@ changed no cell. The wider east band left the crowding at 4.9% of the die.
 5 Run 4 to GDS
 --------------
 
-Run 4 is ``make final-top`` with the repeater plan as committed (C), on
-the slice with M5 straps at 1.8 um.
+Run 4 is ``make final-top`` with the repeater plan C, on the slice with M5
+straps at 1.8 um.
 
-(figures to come)
+The run met setup at placement (+30.6 ps at SS) and, flat across the
+routed slices and the placed top, +14.3 ps; flat hold at FF was -6.0 ps
+into the template memories, which the tree's hold repair is left to.
+After the tree the top missed setup by 58.7 ps on estimates, and on the
+global routes by 459.2 ps at SS after repair (TNS -365.6 ns), with hold at
+-79.0 ps at FF. The detailed route stood at 1,069, 1,114 and 1,037
+violations at the ends of iterations 12 to 14, and the hour's limit then
+cut it off in mid pass::
 
-6 Not run or not checked
+    route: 21907 violations left by the router
+    final: 21905 violations left by the router
+    final: no extraction (RCX-0577), so no timing on extracted wires
+
+The router's report lists 655 of them as drawn violations (247 end-of-line
+keep-outs, 216 shorts, 91 end-of-line spacing, 52 cut spacing), 446 in the
+south band and 192 in the east band; the rest are nets that the cut left
+open. The merge wrote a GDS of 683 MB. The route now ends at its 12th
+iteration, with the time limit as a bound (section 6 of the top's routing
+record gave the earlier limits).
+
+6 CI run of 64c1efc
+-------------------
+
+The flow with E ran from a clean checkout of 64c1efc through ``.ci/run``,
+which passed in 1 h 51 min beside other runs. Its top placed at +18.2 ps,
+missed by 47.7 ps after the tree on estimates, and on the global routes by
+328.3 ps at SS after repair (hold -74.0 ps at FF), with the tightest area
+back under slice 2's edge (294.1, 59.3 um, 119%) and 4.9% of the die above
+what detailed routing fills. The detailed route closed far better than on
+run 4:
+
+======================= ============ ============ =============
+Call                    Time         Violations   Of them shorts
+======================= ============ ============ =============
+first, 12 iterations    29 min       473
+second, 10 min limit    4 min        104
+third, 10 min limit     8 min        35           23
+======================= ============ ============ =============
+
+33 of the 35 lie in the south band. Extraction still refuses the shorts,
+so the top has no timing after detailed routing. Flat timing across the
+routed slices and the placed top gave +17.8 ps setup at SS and -7.1 ps
+hold at FF (listed).
+
+7 Whole sign-off run of the top
+-------------------------------
+
+A whole run of the sign-off command (``signoff run signoff/seq_top.toml
+-j 2``) was made on run 4's layout, before the flow took E, with the slice
+of 607867c and its passing run beside it and the top's GDS merged again
+with that slice. It was still running when the session closed. These
+checks had ended::
+
+    PASS  lock, size, design, equiv, rtl, bench, placement, coverage,
+          gatesim, grid, macros
+    FAIL  structure    constant outputs tcp0_tx_tuser[6], tcp0_tx_tuser[7],
+                       tcp1_tx_tuser[7], tcp2_tx_tuser[6], not under [[allow]]
+    FAIL  crossings    12 crossings from scan_in to the slices' scan_in,
+                       asynchronous in func and not listed
+    FAIL  lvs          168 shorts, 230 of 81,887 nets open
+    ERROR power, ir, parasitics, slack, clocks, electrical, sdc,
+          exceptions, constrained, corners
+          (STA-1670 on the run's own SPEF: a net with wires and no pin)
+
+The shorts and opens are the router's on run 4, and the net without a pin
+is a piece of wire that its cut left behind. The constant outputs and the
+scan crossings are the design's and its configuration's, and stand open.
+
+8 Not run or not checked
 ------------------------
 
-The variants of sections 3 and 4 ran in scratch folders; only run 4 went
-through detailed routing. No extraction of the routed top exists, so no
-figure after detailed routing is given. The clock figures by region come
-from the flow's estimates and global routes, not from an extraction.
+The variants of sections 3 and 4 ran in scratch folders; run 4 and the CI
+run went through detailed routing. E was chosen on its global routes
+alone. No extraction of the routed top exists, so no figure after
+detailed routing is given. The clock figures by region come from the
+flow's estimates and global routes, not from an extraction. The whole
+sign-off run of section 7 was made on run 4's layout, not on the CI run's,
+and did not end.

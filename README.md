@@ -14,25 +14,29 @@ macros) that joins them.
 
 ## Status
 
-The slice's figures below come from the whole sign-off run of commit
-a4cecc6 (`signoff run signoff/seq_slice.toml --record`, recorded in
-`runs/signoff.csv`), and the top's from the flow's own reports on commit
-b612855, unless a row names another run. Later commits change no RTL and
-no slice layout setting. `runs/runs.rst` lists every run and its record.
-The design is not signed off. The slice passes 26 sign-off checks and
-fails ir by 0.52 mV. The top reaches GDS with router violations and has
-no extracted timing, and no whole sign-off run has been made on it.
-Revision B is not built. Open items stand in `signoff/pending`.
+The slice is signed off: the whole sign-off run of commit 607867c (`make
+signoff-slice`, recorded in `runs/signoff.csv`) gave SIGNOFF PASS in both
+modes. Its figures below come from that run, and the top's from the flow's
+own reports of the CI run of commit 64c1efc, unless a row names another
+run. Later commits change no RTL and no layout setting. `runs/runs.rst`
+lists every run and its record. The top is not signed off: it meets setup
+when placed, but on its global routes the clock reaches the far stages of
+slice 3 about 130 ps after the west band and the rows along the slices are
+crowded, so it misses setup by 328.3 ps there, and its detailed route
+leaves 35 violations (23 shorts), which extraction refuses. A whole
+sign-off run of the top on an earlier layout (run 4) found the classes of
+miss that `signoff/pending` lists under `seq_top-signoff`. Revision B is
+not built. Open items stand in `signoff/pending`.
 
 | Work | State |
 |---|---|
 | Specification, interface, review table, reference model, protocol models | closed |
 | RTL of both levels at full size (`NUM_REPLAY` = 1) | closed, frozen at 8246bd5 |
 | Testbench, twelve runs, passing at both levels; coverage and mutants pass | closed |
-| Slice placed, routed, GDS, spares, scan | closed (placed +28.1 ps, routed +16.0 ps) |
-| Slice whole sign-off run | open: ir fails on VDD (0.575% against 0.5%) |
-| Top placed within 5% of the period | open: -431.8 ps on the time bus and host split far stages with the spare clusters |
-| Top clock tree, routing and GDS | reached in CI; 3,233 router violations and no extracted timing |
+| Slice placed, routed, GDS, spares, scan | closed |
+| Slice whole sign-off run | closed: SIGNOFF PASS at 607867c |
+| Top placed within 5% of the period | closed: +18.2 ps with the repeater plan |
+| Top clock tree, routing and GDS | reached in CI; 35 router violations and no extracted timing |
 | Top whole sign-off run, flat timing after routing, revision B | open |
 
 ## RTL freeze
@@ -54,24 +58,25 @@ memory paths are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice setup and hold, signed off | no negative slack | +9.4 ps setup at SS, +9.1 ps hold at FF, both modes | sign-off, a4cecc6 |
-| Slice router violations, global-route overflow | 0 | 0 and 0 | `make final-slice` |
-| Slice static IR drop | 0.5% | VDD 0.575% (4.02 mV), VSS 0.374% | sign-off, a4cecc6 |
-| Slice DRC, LVS, routing, equivalence | clean | pass | sign-off, a4cecc6 |
-| Slice power at the workload | none | 167.9 mW | sign-off, a4cecc6 |
-| Top setup, placed | WNS no worse than -37 ps | -431.8 ps | `make slack-top`, b612855 |
-| Top setup and hold, routed | no negative slack | not measured: extraction refuses the router's shorts | `make final-top`, b612855 |
+| Slice setup and hold, signed off | no negative slack | +12.0 ps setup at SS, +8.6 ps hold at FF, both modes | sign-off, 607867c |
+| Slice router violations, global-route overflow | 0 | 0 and 0 | `make final-slice`, 607867c |
+| Slice static IR drop | 0.5% | VDD 0.32% (2.23 mV), VSS 0.31% (2.16 mV) | sign-off, 607867c |
+| Slice DRC, LVS, routing, equivalence, electrical | clean | pass | sign-off, 607867c |
+| Slice power at the workload | none | 168.3 mW | sign-off, 607867c |
+| Top setup, placed | WNS no worse than -37 ps | +18.2 ps | `make slack-top`, CI of 64c1efc |
+| Top setup and hold, flat across the routed slices and the placed top | no negative slack | +17.8 ps setup at SS, -7.1 ps hold at FF (listed) | `make flat-timing`, CI of 64c1efc |
+| Top setup and hold, routed | no negative slack | not measured: extraction refuses the router's 23 shorts; -328.3 ps setup at SS and -74.0 ps hold at FF on the global routes | `make final-top`, CI of 64c1efc |
 | Live latency, host_tx to tcpN_tx | at most 12 cycles | 10 cycles | bench `+test=workload` |
 | Host beats per cycle, each direction | 1.0 | 1.0 and 1.0 | bench `+test=workload` |
 | Cells per slice | about 66,000 | 77,657 synthesized, 1 engine | `make counts` |
 | Cells at the top | about 25,000 | 36,140 synthesized | `make counts-top` |
-| SLVT share of cells | at most 35% | 9.8% in the routed slice, 9.3% at the placed top | `make slvt-slice slvt-top` |
-| Slice starting utilization | 63% | 64.1% at the floorplan (listed miss), 74.8% routed | `make utilization-slice` |
-| Slice clock insertion and spread, core_clk | none | 322.5 to 400.7 ps at SS, 208.0 to 259.1 ps at FF | `make clock-tree-slice` |
+| SLVT share of cells | at most 35% | 10.4% in the routed slice, 6.2% at the placed top (CI of 64c1efc) | `make slvt-slice slvt-top` |
+| Slice starting utilization | 63% | 64.1% at the floorplan (listed miss), 75.8% routed | `make utilization-slice` |
+| Slice clock insertion and spread, core_clk | none | 334.0 to 415.3 ps at SS, 214.0 to 271.5 ps at FF | `make clock-tree-slice` |
 | Plain channels between slices | at most 12 um | 4.86 um | `make channels-top` |
-| Mutants caught, all modules and control | 85% and 70% | slice 29 of 30 and 20 of 20, top 27 of 30 and 20 of 20; the slice's survivor is proven equivalent | sign-off mutants check on the bench of 5c24c22; `make proof-reserve` |
-| RTL lines and branches covered | 90% | pass at both levels | sign-off, a4cecc6; `make ci` |
-| Spare cells, and the farthest cell from a spare of each type | at least 2% of logic cells, within 25 um | slice 3,240 (2.64% of 122,880) after routing, 18.2 um; top 2,618 (4.48% of 58,388) at placement, 20.0 um | `make spares-slice`, `make spares-top SPARES_TOP_STAGE=5_place` |
+| Mutants caught, all modules and control | 85% and 70% | slice 29 of 30 and 20 of 20, top 29 of 30 and 20 of 20; the slice's survivor is proven equivalent, the top's is unreachable with one engine (listed) | sign-off mutants check on the bench of a0f3fb9; `make proof-reserve` |
+| RTL lines and branches covered | 90% | pass at both levels | sign-off, 607867c; `make ci` |
+| Spare cells, and the farthest cell from a spare of each type | at least 2% of logic cells, within 25 um | slice 3,240 (2.50% of 129,462) after routing, 17.5 um; top 2,618 (4.52% of 57,973) at placement (run 4), 20.2 um | `make spares-slice`, `make spares-top SPARES_TOP_STAGE=5_place` |
 
 ## Building and testing
 
@@ -79,22 +84,23 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests and the spare check's tests; the
-formal proof of the replay engine's credit bound (`make proof-reserve`); the
-sign-off command's lock, design, bench, coverage and mutants checks at both
-levels; the slice from synthesis through placement, clock tree, routing
-and the GDS merge, with its cell-count, floorplan, spare and scan checks,
-the four-state reset check, the scan flush through every chain, the
-equivalence proofs and the slack and router checks against
-`signoff/pending`; the top from synthesis through detailed routing and the
-GDS merge with the same slack and router checks; the sign-off command's
-early checks on each level's placed design; and the figure scripts' tests,
-flat timing, utilization, SLVT shares, the slice's clock tree and the top's
-channels. It takes about two hours on this machine, three quarters of an hour of
-it in the top's detailed routing. `make model` runs the protocol models
-(outside CI). `make signoff` builds both levels and runs the whole sign-off
-of each, slice first, with `--record`, then the project's own checks and
-figures. Only SIGNOFF PASS from that command counts as signed off.
+It runs the reference model's tests, the spare check's tests and the
+repeater plan's tests; the formal proof of the replay engine's credit
+bound (`make proof-reserve`); the sign-off command's lock, design, bench,
+coverage and mutants checks at both levels; the slice from synthesis
+through placement, clock tree, routing and the GDS merge, with its
+cell-count, floorplan, spare and scan checks, the four-state reset check,
+the scan flush through every chain, the equivalence proofs and the slack
+and router checks against `signoff/pending`; the top from synthesis
+through detailed routing and the GDS merge with the same slack and router
+checks; the sign-off command's early checks on each level's placed design;
+and the figure scripts' tests, flat timing, utilization, SLVT shares, the
+slice's clock tree and the top's channels. It took 1 h 51 min on this
+machine, under load, 41 minutes of it in the top's detailed routing. `make
+model` runs the protocol models (outside CI). `make signoff` builds both
+levels and runs the whole sign-off of each, slice first, with `--record`,
+then the project's own checks and figures. Only SIGNOFF PASS from that
+command counts as signed off.
 
 The project needs the installed ASAP7 kit and OpenROAD flow scripts
 (`$FLOW_HOME`), the sign-off command `signoff`, Verilator, OpenROAD, Python 3,

@@ -180,7 +180,7 @@ built the same tree. A trunk of repeaters built ahead of it, to buffers of
 its own at the middle of the far stages and of slice 3's column, was moved
 and balanced again by the builder, and the whole tree came 210 ps later at
 SS with the far stages still 130 ps after the west band. Evening out the
-routed tree (``repair_clock_tree -max_skew 40``) brought the top's registers
+routed tree, with a skew limit of 40 ps, brought the top's registers
 within 89 ps but left the slices' pins up to 92 ps early; on run 4 it
 changed no cell. The wider east band left the crowding at 4.9% of the die.
 

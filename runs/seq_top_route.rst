@@ -112,9 +112,9 @@ On the global routes of the same tree the top's registers stand at 951 to
 between -56 and +42 ps from that mean. The trunk's nets carry about twice
 the capacitance that the placement estimates gave them (``clkbuf_4_0_0``
 drives 50.6 fF against 27.4 fF), and parts of them lie on M2 and M3.
-``repair_clock_tree`` on the global routes changed core_clk's tree in no
+The tree repair on the global routes changed core_clk's tree in no
 round, with or without a skew limit of 40 ps, and routing the trunk on M5
-to M7 by ``set_net_routing`` brought the skew only to 188 ps. How far the
+to M7 by a per-net layer range brought the skew only to 188 ps. How far the
 global route's wires are right was not settled, because route run 1 ended
 without an extraction.
 
@@ -254,7 +254,7 @@ the global route rest on its wires, whose clock tree section 3 doubts.
 Flat timing across the hierarchy was not run, so the figures at the slice
 pins rest on the slices' abstract views. The clock slew at TT and the power
 grid's drop were not measured on the routed top. The trial global routes
-of sections 3 and 4, ``repair_clock_tree`` and the router's further call
+of sections 3 and 4, the tree repair and the router's further call
 ran in scratch sessions apart from the flow. The hold padding at the ports
 was not traced to each of its ends. The slice's database came from the
 slice flow in ``build/seq_slice`` and was not rebuilt for these runs.

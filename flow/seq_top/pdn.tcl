@@ -20,13 +20,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 and M2 rails in the bands, M5 and M6 straps over the bands' rows, M7
 # straps over everything, slices included, and the M8 and M9 mesh under the
 # bumps. Offsets place a strap's centre and count from the core's corner at
-# (2.16, 2.16). Each M8 and M9 strap is centred on a row or column of bumps
-# of its own net.
+# (2.16, 2.16).
 set bump_x       [lindex $bump_origin 0]
 set bump_y       [lindex $bump_origin 1]
-set mesh_spacing [expr {$bump_pitch / 2 - $mesh_width}]
-set mesh_x       [expr {$bump_x - $core_margin}]
-set mesh_y       [expr {$bump_y - $core_margin}]
 set m7_spacing   [expr {$m7_pitch / 2 - $m7_width}]
 
 # M7 straps clear of the slices' pin edges
@@ -61,19 +57,25 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width   -spacing 0.072         -pitch $m5_pitch   -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $m6_width   -spacing 0.096         -pitch $m6_pitch   -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width   -spacing $m7_spacing   -pitch $m7_pitch   -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $mesh_y
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $mesh_x
 
-# Three more M8 and M9 sets, each an eighth of the bump pitch below the
-# last, so that each rail has four straps in every 50 um and one of each
-# rail crosses the template memories. With the bump straps alone, VSS
-# dropped 5.5% at the memories, whose nearest VSS strap was 12 to 46 um
-# away. M8 and M9 carry no signal, so the sets cost no routing.
-set mesh_step [expr {$bump_pitch / 8}]
-foreach step {1 2 3} {
-  set shift [expr {$step * $mesh_step}]
-  add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset [expr {$mesh_y - $shift}]
-  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset [expr {$mesh_x - $shift}]
+# M8 and M9 mesh
+# Each rail has four straps in every bump pitch, its bump strap among them,
+# placed (um from the VDD bump) so that the rails alternate as far as the
+# bumps allow. With each rail's straps bunched on one side of its bumps, the
+# template memories at the west edge had VSS straps on their east side only,
+# and VSS dropped 2.62% there. M8 and M9 carry no signal, so the straps cost
+# no routing.
+set mesh_places {
+  VDD {0.0 -6.25 -18.75 12.5}
+  VSS {25.0 -12.5 6.25 18.75}
+}
+foreach {net places} $mesh_places {
+  foreach place $places {
+    foreach layer {M8 M9} origin [list $bump_y $bump_x] {
+      set offset [expr {fmod($origin + $place - $core_margin + 2 * $bump_pitch, $bump_pitch)}]
+      add_pdn_stripe -grid core -layer $layer -nets $net -width $mesh_width -pitch $bump_pitch -offset $offset
+    }
+  }
 }
 
 # M5 and M7 both run north, so the bands' rows reach M7 only through the

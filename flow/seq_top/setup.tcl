@@ -95,7 +95,8 @@ set scan_enable   scan_en
 set bump_pitch    50.0
 set bump_origin   {25.0 25.0}
 set bump_pad      16.0
-set mesh_width    1.6
+# M8 and M9 straps at the kit's widest, 2 um
+set mesh_width    2.0
 set m7_width      0.544
 set m7_pitch      21.6
 set m5_width      0.12

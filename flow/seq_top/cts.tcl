@@ -112,6 +112,90 @@ report_balance "cts, trimmed"
 report_groups "cts, before repair"
 
 # ===========================================================================
+# Useful skew
+# ===========================================================================
+# A leaf whose registers' inputs miss while their outputs keep slack in hand
+# (slice 3's far stages, about 700 um from the west band) gets its clock
+# later, through buffers in series ahead of those registers' clock pins. The
+# delay brings the inputs up to the target or takes the outputs down to it,
+# whichever is less, in buffers of about skew_step each at SS on estimated
+# wires. The extracted wires of the routed top came out about 60 ps slower
+# than these estimates on such paths, hence the target. The delay must also
+# leave the inputs' hold at FF its margin: on a trial without that bound, a
+# stage's payload registers got 100 ps more than its control registers, and
+# hold repair then put 146 ps of buffers on the payload inputs.
+set skew_buffer BUFx4_ASAP7_75t_SL
+set skew_target 60.0
+set skew_step   20.0
+set skew_step_ff 15.0
+set skew_most   8
+
+proc pin_slack {inst pin_name} {
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  return [get_property [get_pins [$iterm getName]] slack_max]
+}
+
+estimate_parasitics -placement
+set skew_leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  set pins  {}
+  set late  1e9
+  set early 1e9
+  set hold  1e9
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set inst   [$iterm getInst]
+    set input  [pin_slack $inst D]
+    set output [pin_slack $inst QN]
+    if {$input eq "" || $output eq ""} continue
+    set hold  [expr {min($hold, [get_property [get_pins [[$inst findITerm D] getName]] slack_min])}]
+    lappend pins [get_pins [$iterm getName]]
+    set late  [expr {min($late, $input)}]
+    set early [expr {min($early, $output)}]
+    lassign [$iterm getAvgXY] -> x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {[llength $pins] == 0 || $late >= 0} continue
+  set delay [expr {min($skew_target - $late, $early - $skew_target)}]
+  set count [expr {min($skew_most, int($delay / $skew_step), int(($hold - $hold_margin) / $skew_step_ff))}]
+  if {$count < 1} continue
+  lappend skew_leaves [list [$net getName] $pins $count $late $early $hold \
+    [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]]
+}
+
+set skew_buffers 0
+set skew_done    {}
+foreach leaf $skew_leaves {
+  lassign $leaf net_name pins count late early hold location
+  set before [clock_arrival [lindex $pins 0] ss]
+  for {set step 1} {$step <= $count} {incr step} {
+    set name   ${net_name}_skew_$step
+    set buffer [insert_buffer -buffer_cell $skew_buffer -load_pins $pins -buffer_name $name -net_name $name \
+      -location $location]
+    set_dont_touch $buffer
+    incr skew_buffers
+  }
+  lappend skew_done [list $net_name [llength $pins] $count $late $early $hold $before [lindex $pins 0]]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach leaf $skew_done {
+  lassign $leaf net_name registers count late early hold before pin
+  puts [format "cts: skew %s %d registers, inputs %.1f ps, outputs %.1f ps, hold %.1f ps, %d buffers, %+.1f ps at SS" \
+    $net_name $registers $late $early $hold $count [expr {[clock_arrival $pin ss] - $before}]]
+}
+puts "cts: $skew_buffers skew buffers on [llength $skew_leaves] leaves"
+report_balance "cts, skewed"
+report_groups "cts, skewed"
+
+# ===========================================================================
 # Repair
 # ===========================================================================
 estimate_parasitics -placement

@@ -217,9 +217,10 @@ if {$route_stage eq "eco"} {
   set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
   unset_dont_use $delay_cells
   # The final stage's fill and extraction took hold at FF from +0.3 to
-  # -7.1 ps on a trial, so hold is repaired to a margin.
+  # -7.1 ps on a trial, and a margin of 5 ps left -3.9 ps at the input ports
+  # on another, so hold is repaired to a margin of 10 ps.
   set eco_rounds      5
-  set eco_hold_margin 5
+  set eco_hold_margin 10
   set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
   source $::env(ECO_HOOK)
   puts "eco: [detailed_route_num_drvs] violations left by the router"

@@ -234,24 +234,31 @@ M1, M2  rails          0.018 um  row          the top's rows
 M5      straps         0.12 um   10.8 um      the top's rows and memories
 M6      straps         0.288 um  10.8 um      the top's rows
 M7      straps         0.544 um  21.6 um      everywhere, slices included
-M8      mesh           2.0 um    4 x 50 um    everywhere
-M9      mesh           2.0 um    4 x 50 um    everywhere
+M8      mesh           2.0 um    5 x 50 um    everywhere
+M9      mesh           2.0 um    5 x 50 um    everywhere
 ======= ============== ========= ============ ==================================
 
 Each M7 strap set holds one VDD and one VSS strap, half a pitch apart. The
 M7 straps start 2.646 um from the core's corner, the offset that keeps every
 strap farthest (2.6 um) from the slices' west and east edges, because a
 strap at a pin edge blocks the M6 wires into the slice pins there. M8 and M9
-each have four straps of each rail in every 50 um, one of them through the
-rail's bumps, at the kit's widest metal (2 um). Counted from a VDD bump,
-the VDD straps stand at -18.75, -6.25, 0 and 12.5 um and the VSS straps at
--12.5, 6.25, 18.75 and 25 um, so that the rails alternate wherever the bumps
-allow and no point is more than 9.4 um from a strap of either rail. M8 and
-M9 carry no signal, so the straps cost no routing. The M7 straps cross the
+each have five straps of each rail in every 50 um, one of them through the
+rail's bumps, at the kit's widest metal (2 um). The rails alternate every
+5 um, VDD at 0, 10, 20, 30 and 40 um from a VDD bump and VSS halfway
+between, so that no point is more than 5 um from a strap of each rail. M8
+and M9 carry no signal, so the straps cost no routing. The M7 straps cross the
 slices' M6 straps, and the M5 straps cross the memories' M4 supply bars.
 Vias between M6 and M7 have a cut pitch of 0.078 um and those between M8
 and M9 one of 0.114 um, since the default arrays break the kit's via
 spacing rules.
+
+A row that runs on over half the M5 pitch past its last M5 strap gets a
+strap pair of its own, its outer strap 0.3 um inside the row's end, since
+the cells there are otherwise fed along the M1 and M2 rails alone (about
+70 ohm/um). The west band's rows end 8.3 um past their last strap, the rows
+beside the template memories start 5.9 um before their first, and the
+narrow rows at x = 380.5 um have no VDD strap of their own, so the power
+grid step adds pairs at x = 40.044, 74.988 and 380.838 um.
 
 Each rail has its bumps on a 50 um square grid, VDD at (25 + 50i, 25 + 50j)
 um and VSS offset by 25 um in both directions. The first M8 and M9 set of a

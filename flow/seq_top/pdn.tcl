@@ -51,23 +51,24 @@ foreach phase $edge_phases next [concat [lrange $edge_phases 1 end] [expr {[lind
 }
 puts [format "pdn: M7 straps at offset %.3f um, %.3f um from the nearest slice edge" $m7_offset [expr {$widest / 2}]]
 
+set m5_offset 0.300
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width   -spacing 0.072         -pitch $m5_pitch   -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width $m5_width   -spacing 0.072         -pitch $m5_pitch   -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width   -spacing 0.096         -pitch $m6_pitch   -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width   -spacing $m7_spacing   -pitch $m7_pitch   -offset $m7_offset
 
 # M8 and M9 mesh
-# Each rail has four straps in every bump pitch, its bump strap among them,
-# placed (um from the VDD bump) so that the rails alternate as far as the
-# bumps allow. With each rail's straps bunched on one side of its bumps, the
-# template memories at the west edge had VSS straps on their east side only,
-# and VSS dropped 2.62% there. M8 and M9 carry no signal, so the straps cost
-# no routing.
+# Each rail has five straps in every bump pitch, its bump strap among them,
+# placed (um from the VDD bump) so that the rails alternate every 5 um.
+# With each rail's straps bunched on one side of its bumps, the template
+# memories at the west edge had VSS straps on their east side only, and
+# VSS dropped 2.62% there. M8 and M9 carry no signal, so the straps cost no
+# routing.
 set mesh_places {
-  VDD {0.0 -6.25 -18.75 12.5}
-  VSS {25.0 -12.5 6.25 18.75}
+  VDD {0.0 -20.0 -10.0 10.0 20.0}
+  VSS {25.0 -15.0 -5.0 5.0 15.0}
 }
 foreach {net places} $mesh_places {
   foreach place $places {
@@ -76,6 +77,32 @@ foreach {net places} $mesh_places {
       add_pdn_stripe -grid core -layer $layer -nets $net -width $mesh_width -pitch $bump_pitch -offset $offset
     }
   }
+}
+
+# M5 straps at row ends
+# A row that runs on over half a pitch past its last M5 strap feeds the
+# cells there along its M1 and M2 rails alone, which drop about 70 ohm/um.
+# The west band's rows ended 8.3 um past their last strap, and two clock
+# buffers there dropped 17 mV of VSS. Each such end gets a strap pair of
+# its own, its outer strap 0.3 um inside the end.
+set m5_pair    [expr {2 * $m5_width + 0.072}]
+set end_straps {}
+foreach row [$block getRows] {
+  set box   [$row getBBox]
+  set left  [expr {double([$box xMin]) / $dbu - $core_margin}]
+  set right [expr {double([$box xMax]) / $dbu - $core_margin}]
+  set first [expr {$m5_offset + ceil(($left - $m5_offset) / $m5_pitch) * $m5_pitch}]
+  set last  [expr {$m5_offset + floor(($right - $m5_pair - $m5_offset) / $m5_pitch) * $m5_pitch + $m5_pair}]
+  if {$first - $left > $m5_pitch / 2} {
+    lappend end_straps [format %.3f [expr {$left + 0.3}]]
+  }
+  if {$right - $last > $m5_pitch / 2} {
+    lappend end_straps [format %.3f [expr {$right - 0.3 - $m5_pair}]]
+  }
+}
+foreach offset [lsort -real -unique $end_straps] {
+  puts [format "pdn: M5 strap pair at a row end, x = %.3f um" [expr {$offset + $core_margin}]]
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $offset -number_of_straps 1
 }
 
 # M5 and M7 both run north, so the bands' rows reach M7 only through the

@@ -266,8 +266,8 @@ Table 1 gives the findings.
      - The second M8 and M9 strap set first proposed left each rail's
        straps 12.5 and 37.5 um apart, not every 25 um as stated.
      - minor
-     - The grid has four sets a rail, 6.25 um apart, and the text states
-       the spacing.
+     - The grid has five straps a rail in every 50 um, 10 um apart and
+       alternating with the other rail's, and the text states the spacing.
      - Top floorplan, section 5
    * - F6
      - The 4.86 um gaps between stacked slices and above slice 3 hold rows

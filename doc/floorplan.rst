@@ -207,9 +207,9 @@ Ports                                                            Edge           
 ``ring_in_``, ``ring_out_``                                      south, below the west M5, M7
                                                                  band
 ``tcp0_``, ``tcp1_``                                             notch west edge       the slice pin's
-``tcp2_``                                                         notch south edge, at  M5, M7
+``tcp2_``                                                        notch south edge, at  M5, M7
                                                                  the channel mouth
-``tcp3_``                                                         notch south edge,     M5, M7
+``tcp3_``                                                        notch south edge,     M5, M7
                                                                  above the east band
 ================================================================ ===================== ===============
 

@@ -387,7 +387,11 @@ more that shares one enable has a gate.
 The top's clock tree reaches each slice's clock pin early by that slice's
 own insertion delay at each corner, so that the registers of both levels
 share one mean arrival. The slice port budgets are derived against that
-mean (Kuduro-SEQ integration notes, sections 2 and 3).
+mean (Kuduro-SEQ integration notes, sections 2 and 3). Inside the top, a
+leaf of the tree whose registers' inputs miss setup while their outputs
+have slack in hand is clocked later by buffers ahead of those registers,
+within what their inputs' hold at FF allows. This serves slice 3's far
+stages, about 700 um from the west band. No slice clock pin is delayed so.
 
 6 Resets
 ========

@@ -7,57 +7,66 @@ is the worst hold at the fast corner where it was timed, and area is the
 placed standard-cell area. The record named in the last column gives the
 paths, the diagnosis and the fix.
 
-========= === ========== ============== ========= ========= ========= ========== ====== =========== ===============================
-Level     Run Commit     Stage reached  WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC    Area (um2)  Record
-========= === ========== ============== ========= ========= ========= ========== ====== =========== ===============================
-seq_slice 1   working    placement      -352.4    -293.3    not timed not run    --     38,853      Port slice placement, run 1
-seq_slice 2   working    placement      -110.9    -31.2     not timed not run    --     38,974      Port slice placement, run 2
-seq_slice 5   working    placement      -32.0     -0.20     not timed not run    --     39,112      Port slice placement, run 5
-seq_slice 7   d14accf    placement      -92.3     -14.6     not timed not run    --     39,151      Port slice placement, run 7
-seq_slice 8   cddddeb    placement      -12.9     -0.05     not timed not run    --                 Port slice placement, run 8
-seq_slice 9   ec1d763    placement      +8.2      0         not timed not run    --                 Port slice placement, run 9
-seq_slice 10  011ae37    placement      +9.9      0         not timed not run    --                 Port slice placement, run 10
-seq_slice 3r  d14accf    GDS            -116.4    -20.1     +3.0      0          0                  Port slice routing, run 3
-seq_slice 9r  011ae37    GDS            -29.0     -0.18     +10.1     0          0                  Port slice routing, run 9
-seq_slice ci  6f195e4    GDS            -36.3     -0.25     +11.0     0          0                  this table (make ci)
-seq_slice g1  ced6345    GDS            -0.2      -0.00     +10.9     0          0                  Port slice power grid, static drop
-seq_slice c1  9bd488b    GDS            +10.1     0         +9.9      0          0                  Port slice timing closure, 2
-seq_slice c2  f4fc29c    GDS            +11.9     0         +10.2     0          0                  Port slice timing closure, 3
-seq_slice c3  cd45dba    detailed route -49.9     -1.83     +9.8      0          1,370              Port slice timing closure, 4
-seq_slice c4  ed11747    GDS            +16.0     0         +10.5     0          0                  Port slice timing closure, 4
-seq_slice s1  a4cecc6    sign-off       +9.4      0         +9.1      0          0      19,294      Port slice timing closure, 6
-seq_slice s2  1ba0ca5    sign-off       +12.3     0         +8.6      0          0      19,878      Port slice power grid, 5
-seq_slice s3  607867c    sign-off       +12.0     0         +8.6      0          0      19,878      Port slice power grid, 5
-seq_top   2   working    placement      -390.4    -30.6     not timed 9,626      --                 Top placement, run 2
-seq_top   9   c9d795d    placement      -91.5     -0.24     not timed 2          --                 Top placement, run 9
-seq_top   ci  6f195e4    placement      -40.2     -0.11     not timed not run    --                 this table (make ci)
-seq_top   10  working    placement      -87.0     -0.33     not timed not run    --     10,413      Top clock tree and routing
-seq_top   11  working    global route   +9.0      0         not timed 575        --     8,680       Top clock tree and routing
-seq_top   12  working    placement      -22.4     -0.02     not timed not run    --     8,670       Top clock tree and routing
-seq_top   1r  working    detailed route -320.9    -284.0    -74.1     0          2,889              Top clock tree and routing
-seq_top   2r  working    detailed route -317.4    -286.4    -74.1     0          184                Top clock tree and routing
-seq_top   3r  b612855    GDS            -413.9    -408.6    -94.7     0          3,233              Top clock tree and routing, 6
-seq_top   4   58aaafc    GDS            -459.2    -365.6    -79.0     0          21,905             Top repeater plan, 5
-seq_top   ci2 64c1efc    GDS            -328.3    -293.0    -74.0     0          35                 Top repeater plan, 6
-seq_top   e1  64c1efc    extraction     -325.9    -226.6    -37.9     0          0                  Top after detailed routing, 1-3
-seq_top   e2  working    detailed route not timed not timed not timed 0          54                 Top after detailed routing, 1
-seq_top   e3  working    extraction     -324.1    -226.2    -38.0     0          0                  Top after detailed routing, 1
-seq_top   e4  working    extraction     -298.2    -230.2    -0.0      0          0                  Top after detailed routing, 5
-seq_top   e5  working    detailed route not timed not timed not timed 0          2,396              Top after detailed routing, 5
-seq_top   ci3 bff02ba    GDS, extracted -324.1    -226.2    -38.0     0          0                  Top after detailed routing, 1
-seq_top   s1  85fd246    sign-off       -300.2    -196.4    -43.7     0          35                 Top after detailed routing, 6
-seq_top   r0  ebb3ac5    extraction     -201.4    -50.94    -9.9      0          0                  Top floorplan revision, 1
-seq_top   r0e working    repair stage   -201.5    -53.22    -2.5      0          0                  Top floorplan revision, 3
-seq_top   r1  working    detailed route not timed not timed not timed 0          196                Top floorplan revision, 2
-seq_top   r2  working    detailed route not timed not timed not timed 0          214                Top floorplan revision, 6
-seq_top   r3  working    detailed route not timed not timed not timed 0          21                 Top floorplan revision, 2
-seq_top   r4  working    clock tree     -57.0     -1.28     not timed not run    --                 Top floorplan revision, 6
-seq_top   r5  working    extraction     -297.0    -79.73    -7.1      0          0                  Top floorplan revision, 2
-seq_top   r6  066a344    extraction     -184.7    -41.47    +5.2      0          0                  Top floorplan revision, 4
-seq_top   r7  working    extraction     -263.5    -38.77    -3.2      0          0                  Top floorplan revision, 6
-seq_top   ci4 066a344    GDS, extracted -184.7    -41.47    +5.2      0          0                  Top floorplan revision, 4
-seq_top   s2  066a344    sign-off       -170.2    -37.78    +0.8      0          --                 Top floorplan revision, 7
-========= === ========== ============== ========= ========= ========= ========== ====== =========== ===============================
+========= ==== ========== ============== ========= ========= ========= ========== ====== =========== ===============================
+Level     Run  Commit     Stage reached  WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC    Area (um2)  Record
+========= ==== ========== ============== ========= ========= ========= ========== ====== =========== ===============================
+seq_slice 1    working    placement      -352.4    -293.3    not timed not run    --     38,853      Port slice placement, run 1
+seq_slice 2    working    placement      -110.9    -31.2     not timed not run    --     38,974      Port slice placement, run 2
+seq_slice 5    working    placement      -32.0     -0.20     not timed not run    --     39,112      Port slice placement, run 5
+seq_slice 7    d14accf    placement      -92.3     -14.6     not timed not run    --     39,151      Port slice placement, run 7
+seq_slice 8    cddddeb    placement      -12.9     -0.05     not timed not run    --                 Port slice placement, run 8
+seq_slice 9    ec1d763    placement      +8.2      0         not timed not run    --                 Port slice placement, run 9
+seq_slice 10   011ae37    placement      +9.9      0         not timed not run    --                 Port slice placement, run 10
+seq_slice 3r   d14accf    GDS            -116.4    -20.1     +3.0      0          0                  Port slice routing, run 3
+seq_slice 9r   011ae37    GDS            -29.0     -0.18     +10.1     0          0                  Port slice routing, run 9
+seq_slice ci   6f195e4    GDS            -36.3     -0.25     +11.0     0          0                  this table (make ci)
+seq_slice g1   ced6345    GDS            -0.2      -0.00     +10.9     0          0                  Port slice power grid, static drop
+seq_slice c1   9bd488b    GDS            +10.1     0         +9.9      0          0                  Port slice timing closure, 2
+seq_slice c2   f4fc29c    GDS            +11.9     0         +10.2     0          0                  Port slice timing closure, 3
+seq_slice c3   cd45dba    detailed route -49.9     -1.83     +9.8      0          1,370              Port slice timing closure, 4
+seq_slice c4   ed11747    GDS            +16.0     0         +10.5     0          0                  Port slice timing closure, 4
+seq_slice s1   a4cecc6    sign-off       +9.4      0         +9.1      0          0      19,294      Port slice timing closure, 6
+seq_slice s2   1ba0ca5    sign-off       +12.3     0         +8.6      0          0      19,878      Port slice power grid, 5
+seq_slice s3   607867c    sign-off       +12.0     0         +8.6      0          0      19,878      Port slice power grid, 5
+seq_top   2    working    placement      -390.4    -30.6     not timed 9,626      --                 Top placement, run 2
+seq_top   9    c9d795d    placement      -91.5     -0.24     not timed 2          --                 Top placement, run 9
+seq_top   ci   6f195e4    placement      -40.2     -0.11     not timed not run    --                 this table (make ci)
+seq_top   10   working    placement      -87.0     -0.33     not timed not run    --     10,413      Top clock tree and routing
+seq_top   11   working    global route   +9.0      0         not timed 575        --     8,680       Top clock tree and routing
+seq_top   12   working    placement      -22.4     -0.02     not timed not run    --     8,670       Top clock tree and routing
+seq_top   1r   working    detailed route -320.9    -284.0    -74.1     0          2,889              Top clock tree and routing
+seq_top   2r   working    detailed route -317.4    -286.4    -74.1     0          184                Top clock tree and routing
+seq_top   3r   b612855    GDS            -413.9    -408.6    -94.7     0          3,233              Top clock tree and routing, 6
+seq_top   4    58aaafc    GDS            -459.2    -365.6    -79.0     0          21,905             Top repeater plan, 5
+seq_top   ci2  64c1efc    GDS            -328.3    -293.0    -74.0     0          35                 Top repeater plan, 6
+seq_top   e1   64c1efc    extraction     -325.9    -226.6    -37.9     0          0                  Top after detailed routing, 1-3
+seq_top   e2   working    detailed route not timed not timed not timed 0          54                 Top after detailed routing, 1
+seq_top   e3   working    extraction     -324.1    -226.2    -38.0     0          0                  Top after detailed routing, 1
+seq_top   e4   working    extraction     -298.2    -230.2    -0.0      0          0                  Top after detailed routing, 5
+seq_top   e5   working    detailed route not timed not timed not timed 0          2,396              Top after detailed routing, 5
+seq_top   ci3  bff02ba    GDS, extracted -324.1    -226.2    -38.0     0          0                  Top after detailed routing, 1
+seq_top   s1   85fd246    sign-off       -300.2    -196.4    -43.7     0          35                 Top after detailed routing, 6
+seq_top   r0   ebb3ac5    extraction     -201.4    -50.94    -9.9      0          0                  Top floorplan revision, 1
+seq_top   r0e  working    repair stage   -201.5    -53.22    -2.5      0          0                  Top floorplan revision, 3
+seq_top   r1   working    detailed route not timed not timed not timed 0          196                Top floorplan revision, 2
+seq_top   r2   working    detailed route not timed not timed not timed 0          214                Top floorplan revision, 6
+seq_top   r3   working    detailed route not timed not timed not timed 0          21                 Top floorplan revision, 2
+seq_top   r4   working    clock tree     -57.0     -1.28     not timed not run    --                 Top floorplan revision, 6
+seq_top   r5   working    extraction     -297.0    -79.73    -7.1      0          0                  Top floorplan revision, 2
+seq_top   r6   066a344    extraction     -184.7    -41.47    +5.2      0          0                  Top floorplan revision, 4
+seq_top   r7   working    extraction     -263.5    -38.77    -3.2      0          0                  Top floorplan revision, 6
+seq_top   ci4  066a344    GDS, extracted -184.7    -41.47    +5.2      0          0                  Top floorplan revision, 4
+seq_top   s2   066a344    sign-off       -170.2    -37.78    +0.8      0          --                 Top floorplan revision, 7
+seq_top   d1   066a344    sign-off drc   --        --        --        --         176                Top closure, 5
+seq_top   r8   working    extraction     -191.2    -71.31    -3.9      0          0                  Top closure, 1
+seq_top   r9   working    extraction     -220.6    -39.31    +5.3      0          0                  Top closure, 2
+seq_top   r10  working    extraction     -190.8    -56.29    +7.4      0          0                  Top closure, 2
+seq_top   r10b c7abcff    extraction     -135.9    -56.14    +7.4      0          0                  Top closure, 3
+seq_top   r11  working    extraction     -167.1    -63.81    +0.6      0          0                  Top closure, 6
+seq_top   r12  d417b1d    extraction     -119.8    -51.66    -2.2      0          0                  Top closure, 4
+seq_top   ci5  d417b1d    GDS, extracted -119.8    -51.66    -2.2      0          0                  Top closure, 4
+seq_top   s3   d417b1d    sign-off       -147.0    -46.43    -3.2      0          --                 Top closure, 4
+========= ==== ========== ============== ========= ========= ========= ========== ====== =========== ===============================
 
 Runs marked "working" were made on a working tree between commits while
 the RTL was being written. Slice routing runs 3 and 9 give the sign-off
@@ -85,6 +94,14 @@ variants, r2, r4 and r7 trials that were not kept, and r6 the flow as
 committed; ci4 is CI's run of 066a344 from a clean checkout, which
 repeated r6 to the figure; s2 is sign-off's slack, electrical, ir, lvs and
 routing checks on r6's layout, without drc. Their DRC column gives the violations left after the reroute.
+Run d1 is sign-off's drc check alone on r6's layout, whose DRC column
+counts the markers in rules that stock blocks do not break. Runs r8 to r12
+start from the same netlist and slice views: r8 is the alternating M8 and
+M9 grid alone, r9 and r10 add the skew step without and with its hold
+bound on r8's placement, r10b is r10's route with rounds for any gain, r11
+adds the row-end M5 straps, and r12 is the flow as committed; ci5 is CI's
+run of d417b1d from a clean checkout, which repeated r12 to the figure,
+and s3 is sign-off's slack, electrical and ir checks on r12's layout.
 Run ci2 is CI's own run from a clean checkout. Slice
 runs s2 and s3 are whole sign-off runs; s2 failed only its electrical
 check, and s3 gave SIGNOFF PASS. Their slice

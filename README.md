@@ -10,33 +10,33 @@ at the SS corner as two levels: a port slice (`seq_slice`, 20 SRAM macros),
 hardened once and placed four times, and an L-shaped top (`seq_top`, 2 SRAM
 macros) that joins them.
 
-<img src="runs/seq_top_revision.png" alt="Routed top level with the four slices, slice 3 unmirrored, and the placement density of the top's own cells" width="420">
+<img src="runs/seq_top_closure.png" alt="Routed top level with the four slices, slice 3 unmirrored, and the placement density of the top's own cells" width="420">
 
 ## Status
 
 The slice is signed off: the whole sign-off run of commit 607867c (`make
 signoff-slice`, recorded in `runs/signoff.csv`) gave SIGNOFF PASS in both
 modes. Its figures below come from that run, and the top's from the flow's
-own reports of the CI run of commit 066a344 (from a clean checkout), unless
+own reports of the CI run of commit d417b1d (from a clean checkout), unless
 a row names another run. Later commits change only records and documents.
 `runs/runs.rst` lists every run and its record. The top is not signed off.
-Slice 3 now stands unmirrored, with its host side on the bus channel, which
-shortened its host-side buses from about 1,200 to 900 um and its clock
-pin's distance from the clock port by 300 um. The routed top now misses
-setup by 184.7 ps at SS (from 324.1 ps), on the hops into slice 3's far
-stages and on slice 3's TCP inputs behind hold buffers, and meets hold at
-both corners and the slew limit after a repair stage on its extracted
-wires. The router leaves no violation after 9 minutes. The top's grid has
-four M8 and M9 strap sets a rail and its M7 straps clear of the slices' pin
-edges. The sign-off command's slack, electrical and IR drop checks on that
-layout (run r6, the same flow from CI's netlist of bff02ba) gave setup
--170.2 ps at SS with hold met in every corner, no electrical violation, and
-VDD 1.97% and VSS 2.62% against 2.5%, at a template memory. Its lvs and
-routing checks pass there. The top's drc check has not been run to its end
-on any layout, as the sign-off command's own guidance leaves a top's drc
-until the rest passes. The records are `runs/seq_top_revision.rst` (Top
-floorplan revision) and `runs/seq_top_final.rst` (Top after detailed
-routing). Revision B is not built. Open items stand in `signoff/pending`.
+Its grid now has five M8 and M9 straps of each rail in every bump pitch,
+2 um wide and alternating every 5 um, and M5 straps at the rows' far ends.
+Its tree stage delays the leaves whose registers' inputs miss while their
+outputs keep slack, and its repair on extracted wires goes on for any gain
+in setup. The routed top now misses setup by 119.8 ps at SS (from 184.7
+ps), still on the hops into slice 3's far stages, and hold at FF by 2.2 ps
+on five `time_ns` inputs; the router leaves no violation. The
+sign-off command's slack, electrical and IR drop checks on that layout
+(run r12, the same flow from CI's netlist of bff02ba) gave setup -147.0 ps
+at SS and hold -3.2 ps at FF on those inputs, both listed, met at TT, no
+electrical violation, and VDD 1.42% and VSS 2.11% against 2.5%, which pass.
+The top's drc check ran to its end on the layout of 066a344 and fails on
+two M4 rules inside the slice's own layout, at the slice memories' pin
+edges and at one place in slice 3, which the slice's own sampled drc check
+did not show. The records are `runs/seq_top_closure.rst` (Top closure) and
+`runs/seq_top_revision.rst` (Top floorplan revision). Revision B is not
+built. Open items stand in `signoff/pending`.
 
 | Work | State |
 |---|---|
@@ -45,10 +45,11 @@ routing). Revision B is not built. Open items stand in `signoff/pending`.
 | Testbench, twelve runs, passing at both levels; coverage and mutants pass | closed |
 | Slice placed, routed, GDS, spares, scan | closed |
 | Slice whole sign-off run | closed: SIGNOFF PASS at 607867c |
-| Top placed within 5% of the period | open: -43.0 ps on one end, the status crossing into the ring root (listed); +18.2 ps on the mirrored top |
-| Top clock tree, routing and GDS | closed in CI: no router violation, repair on extracted wires, extracted timing (066a344) |
-| Top whole sign-off run | made on CI's layout of 64c1efc; on the revised top (run r6) slack, electrical, IR drop, lvs and routing were run, and lvs, routing and electrical pass; drc not run to its end |
-| Top timing closure, IR drop, flat timing after routing, revision B | open |
+| Top placed within 5% of the period | met: -23.1 ps on one end, the status crossing into the ring root (listed) |
+| Top clock tree, routing and GDS | closed in CI: no router violation, repair on extracted wires, extracted timing (d417b1d) |
+| Top whole sign-off run | made on CI's layout of 64c1efc; on the revised top only some checks were run: lvs and routing pass and drc fails inside the slice layout on 066a344's layout (runs s2, d1), and slack, electrical and IR drop were run on d417b1d's (run r12) |
+| Top IR drop | closed: VDD 1.42%, VSS 2.11% by sign-off on run r12 (d417b1d) |
+| Top timing closure, flat timing after routing, revision B | open |
 
 ## RTL freeze
 
@@ -74,16 +75,16 @@ memory paths are estimates.
 | Slice static IR drop | 0.5% | VDD 0.32% (2.23 mV), VSS 0.31% (2.16 mV) | sign-off, 607867c |
 | Slice DRC, LVS, routing, equivalence, electrical | clean | pass | sign-off, 607867c |
 | Slice power at the workload | none | 168.3 mW | sign-off, 607867c |
-| Top setup, placed | WNS no worse than -37 ps | -43.0 ps on one end, the status crossing into the ring root (listed) | `make slack-top`, CI of 066a344 |
-| Top setup and hold, flat across the routed slices and the placed top | no negative slack | -43.0 ps setup at SS, -5.6 ps hold at FF (both listed) | `make flat-timing`, CI of 066a344 |
-| Top setup and hold, routed | no negative slack | -184.7 ps setup at SS (TNS -41.47 ns), hold +14.2 ps at SS and +5.2 ps at FF, on extracted wires (-127.4 ps setup on the global routes) | `make final-top`, CI of 066a344 |
-| Top setup and hold, signed off | no negative slack | -170.2 ps setup at SS, -19.7 ps at TT, hold +0.8 ps at FF, both modes | sign-off's slack check on run r6 (066a344) |
-| Top static IR drop | 2.5% | VDD 1.97% (13.8 mV), VSS 2.62% (18.4 mV), worst at template memory u_tmpl_1 | sign-off's ir check on run r6 (066a344) |
+| Top setup, placed | WNS no worse than -37 ps | -23.1 ps on one end, the status crossing into the ring root (listed) | `make slack-top`, CI of d417b1d |
+| Top setup and hold, flat across the routed slices and the placed top | no negative slack | -23.1 ps setup at SS, -6.2 ps hold at FF (both listed) | `make flat-timing`, CI of d417b1d |
+| Top setup and hold, routed | no negative slack | -119.8 ps setup at SS (TNS -51.66 ns), hold +23.6 ps at SS and -2.2 ps at FF (both listed), on extracted wires (-200.3 ps setup on the global routes) | `make final-top`, CI of d417b1d |
+| Top setup and hold, signed off | no negative slack | -147.0 ps setup at SS, met at TT and FF; hold -3.2 ps at FF on 19 time_ns inputs, met at SS and TT; both modes (listed) | sign-off's slack check on run r12 (d417b1d) |
+| Top static IR drop | 2.5% | VDD 1.42% (9.97 mV), VSS 2.11% (14.8 mV), worst at template memory u_tmpl_1; both pass | sign-off's ir check on run r12 (d417b1d) |
 | Live latency, host_tx to tcpN_tx | at most 12 cycles | 10 cycles | bench `+test=workload` |
 | Host beats per cycle, each direction | 1.0 | 1.0 and 1.0 | bench `+test=workload` |
 | Cells per slice | about 66,000 | 77,657 synthesized, 1 engine | `make counts` |
 | Cells at the top | about 25,000 | 36,140 synthesized | `make counts-top` |
-| SLVT share of cells | at most 35% | 10.4% in the routed slice, 9.1% at the placed top (CI of 066a344) | `make slvt-slice slvt-top` |
+| SLVT share of cells | at most 35% | 10.4% in the routed slice, 9.3% at the placed top (CI of d417b1d) | `make slvt-slice slvt-top` |
 | Slice starting utilization | 63% | 64.1% at the floorplan (listed miss), 75.8% routed | `make utilization-slice` |
 | Slice clock insertion and spread, core_clk | none | 334.0 to 415.3 ps at SS, 214.0 to 271.5 ps at FF | `make clock-tree-slice` |
 | Plain channels between slices | at most 12 um | 4.86 um | `make channels-top` |
@@ -109,9 +110,8 @@ through detailed routing, the reroute, the repair on extracted wires,
 extraction and the GDS merge, with the same slack and router checks; the
 sign-off command's early checks on each level's placed design;
 and the figure scripts' tests, flat timing, utilization, SLVT shares, the
-slice's clock tree and the top's channels. It took 1 h 23 min on this
-machine from a clean checkout of 066a344, beside other runs, about 9
-minutes of it in the top's detailed routing. `make
+slice's clock tree and the top's channels. It took 1 h 40 min on this
+machine from a clean checkout of d417b1d, beside sign-off runs. `make
 model` runs the protocol models (outside CI). `make signoff` builds both
 levels and runs the whole sign-off of each, slice first, with `--record`,
 then the project's own checks and figures. Only SIGNOFF PASS from that

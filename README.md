@@ -18,7 +18,10 @@ The slice is signed off: the whole sign-off run of commit 607867c (`make
 signoff-slice`, recorded in `runs/signoff.csv`) gave SIGNOFF PASS in both
 modes. Its figures below come from that run, and the top's from the flow's
 own reports of the CI run of commit d417b1d (from a clean checkout), unless
-a row names another run. Later commits change only records and documents.
+a row names another run. Later commits change only records, documents and
+the sign-off rows of `signoff/pending`; `make early-top design-top
+early-slice design-slice slack-top slack-final-top` was rerun on CI's
+checkout with them and passes.
 `runs/runs.rst` lists every run and its record. The top is not signed off.
 Its grid now has five M8 and M9 straps of each rail in every bump pitch,
 2 um wide and alternating every 5 um, and M5 straps at the rows' far ends.

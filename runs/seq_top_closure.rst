@@ -197,7 +197,7 @@ placement of r12's grid was run, so its -119.8 ps is one draw.
 The skew step does not test for registers at the top's ports, whose clocks
 sign-off's clocks check holds near the mean arrival. On r12 its 21 leaves
 hold far-stage, intake, ring and spare registers and none at a port (read
-from the layout), but sign-off's clocks check was not run to its end on
-r12. It also decides on placement estimates, which put the far stages'
+from the layout), and sign-off's clocks check passes on r12 (``--only
+clocks,sdc,constrained,exceptions -j 3``, 6,361 s, all four pass). It also decides on placement estimates, which put the far stages'
 inputs 10 to 50 ps short where the extracted wires put them 100 to 190 ps
 short.

@@ -50,7 +50,7 @@ built. Open items stand in `signoff/pending`.
 | Slice whole sign-off run | closed: SIGNOFF PASS at 607867c |
 | Top placed within 5% of the period | met: -23.1 ps on one end, the status crossing into the ring root (listed) |
 | Top clock tree, routing and GDS | closed in CI: no router violation, repair on extracted wires, extracted timing (d417b1d) |
-| Top whole sign-off run | made on CI's layout of 64c1efc; on the revised top only some checks were run: lvs and routing pass and drc fails inside the slice layout on 066a344's layout (runs s2, d1), and slack, electrical and IR drop were run on d417b1d's (run r12) |
+| Top whole sign-off run | made on CI's layout of 64c1efc; on the revised top only some checks were run: lvs and routing pass and drc fails inside the slice layout on 066a344's layout (runs s2, d1), and slack, electrical, IR drop, clocks, sdc, constrained and exceptions were run on d417b1d's (run r12), where all but slack pass |
 | Top IR drop | closed: VDD 1.42%, VSS 2.11% by sign-off on run r12 (d417b1d) |
 | Top timing closure, flat timing after routing, revision B | open |
 

@@ -36,12 +36,69 @@ add_pdn_connect -grid memories -layers {M4 M5}
 
 # A counter memory draws more than a ring memory on a sixth of the area, so
 # it gets its own wide M5 straps at 1.08 um, joined to the core's M6 straps.
+# Their M4 bars are 96 nm tall. A via that fills a bar's crossing with a
+# strap, as generated or as an array of three V4 cuts, lands on M4 96 nm
+# tall, an even multiple of M4's least width, which the kit's rules forbid
+# (M4.W.3, found by the top's drc check inside the slice). A row of two of
+# the kit's V4 vias lands on 24 nm, as over the ring and index memories.
 define_pdn_grid -name counters -voltage_domains CORE -macro -cells {fakeregfile.*} -halo 0
 add_pdn_stripe -grid counters -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.300
-add_pdn_connect -grid counters -layers {M4 M5}
+add_pdn_connect -grid counters -layers {M4 M5} -fixed_vias VIA45 -max_rows 1 -max_columns 2
 add_pdn_connect -grid counters -layers {M5 M6}
 
 pdngen
+
+# Memory pin edges
+# Where an M5 strap crosses a memory's pin edge, its V4 vias land on the M4
+# bars 38 nm from the ends of the wires onto the signal pins, under M4's
+# 40 nm spacing (M4.S.2, found by the top's drc check at the slice's
+# fakeram_256x128 memories whose pin edge lies under a strap). Those vias
+# are taken out; the bars keep the vias of the straps farther in, every
+# 1.8 um.
+set pin_clearance 0.1
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set clear [expr {round($pin_clearance * $dbu)}]
+set removed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box   [$inst getBBox]
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    lappend pin_x [$pin xMin] [$pin xMax]
+  }
+  if {[llength $pin_x] == 0} {
+    error "pdn: [$inst getName] has no signal pin"
+  }
+  set edges {}
+  foreach edge [list [$box xMin] [$box xMax]] {
+    if {[tcl::mathfunc::min {*}[lmap x $pin_x { expr {abs($x - $edge)} }]] <= $clear} {
+      lappend edges $edge
+    }
+  }
+  if {[llength $edges] != 1} {
+    error "pdn: [$inst getName] has its signal pins on [llength $edges] edges, not one"
+  }
+  set edge [lindex $edges 0]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} continue
+        set via  [$sbox getBlockVia]
+        set name [expr {$via ne "NULL" ? [$via getName] : [[$sbox getTechVia] getName]}]
+        if {![regexp {^(via4_5|VIA45)} $name]} continue
+        if {[$sbox yMax] < [$box yMin] || [$sbox yMin] > [$box yMax]} continue
+        if {[$sbox xMax] < $edge - $clear || [$sbox xMin] > $edge + $clear} continue
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+}
+puts "pdn: $removed V4 vias within $pin_clearance um of a memory's pin edge taken out"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

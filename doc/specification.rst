@@ -387,7 +387,12 @@ more that shares one enable has a gate.
 The top's clock tree reaches each slice's clock pin early by that slice's
 own insertion delay at each corner, so that the registers of both levels
 share one mean arrival. The slice port budgets are derived against that
-mean (Kuduro-SEQ integration notes, sections 2 and 3). Inside the top, a
+mean (Kuduro-SEQ integration notes, sections 2 and 3). All the top's own
+sinks of the core clock hang below one common trunk of buffers at the
+clock pin, which only the slices' clock pins bypass, so that paths between
+the top's registers share most of the tree and pay the on-chip variation
+derate only below the point where their branches part. The buffer that
+drives each slice's clock pin stands beside that pin. Inside the top, a
 leaf of the tree whose registers' inputs miss setup while their outputs
 have slack in hand is clocked later by buffers ahead of those registers,
 within what their inputs' hold at FF allows. This serves slice 3's far

@@ -27,6 +27,36 @@ set dbu   [$block getDbUnitsPerMicron]
 # ===========================================================================
 # Clock trees
 # ===========================================================================
+# Common trunk
+# Every path between two of the top's registers pays the 5% derates on both
+# clock branches from the point where they part. The tree builder parted
+# the west band's branch from the far stages' about 140 ps below the root
+# at SS (17.5 ps of reconvergence credit on run r12), and then padded each
+# branch with its own delay buffers, since the top's registers must come
+# about 370 ps after the slices' clock pins. Here all the top's own sinks
+# of core_clk (registers, clock gates, memories, spares) hang below a chain
+# of trunk_count buffers at the clock pin, which only the slices' pins
+# bypass, so those paths share about 200 ps more of the tree (44 ps of
+# credit on run r16). The ring clock's paths have several ns in hand.
+set port   [$block findBTerm core_clk]
+set sinks  {}
+foreach iterm [[$port getNet] getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] ne "seq_slice"} {
+    lappend sinks [get_pins [$iterm getName]]
+  }
+}
+set box    [$port getBBox]
+set trunk_x [expr {double([$box xMax]) / $dbu + 6.0}]
+set trunk_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+for {set step 1} {$step <= $trunk_count} {incr step} {
+  set name   core_clk_trunk_$step
+  set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $sinks -buffer_name $name -net_name $name \
+    -location [list [expr {$trunk_x + $step}] $trunk_y]]
+  set_dont_touch $buffer
+}
+puts "cts: [llength $sinks] sinks of core_clk below a trunk of $trunk_count buffers"
+detailed_placement
+
 # Memory clock pins off the macro tree
 # The tree builder puts memories and slices on one tree of their own. Each
 # template memory's clock pin is moved behind a buffer of its own at the
@@ -55,6 +85,37 @@ detailed_placement
 set clock_slew 55
 set_max_transition -clock_path $clock_slew [all_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root
+
+# Slice pin buffers
+# With the trunk, the builder left the buffer that drives each slice's
+# core_clk pin 50 to 60 um from it, and on run r16 the router took slice
+# 3's wire round by M7 for 209 um, which left 106 ps of slew at the pin on
+# extracted wires. A buffer that drives a slice's clock pin alone is put
+# beside the pin, on the side away from the slice.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "seq_slice"} continue
+  foreach clock {core_clk ring_clk} {
+    set iterm  [$inst findITerm $clock]
+    set driver ""
+    set loads  0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1} {
+      error "cts: [$inst getName]/$clock is not driven by a buffer of its own"
+    }
+    lassign [$iterm getAvgXY] -> x y
+    set x [expr {$x + ([$inst getOrient] eq "MY" ? 2 : -2) * $dbu}]
+    lassign [$driver getLocation] old_x old_y
+    $driver setLocation $x $y
+    puts [format "cts: %s %s pin buffer moved %.1f um to the pin" [$inst getName] $clock \
+      [expr {double(abs($old_x - $x) + abs($old_y - $y)) / $dbu}]]
+  }
+}
 detailed_placement
 
 # Port delays count from the registers' mean clock arrival once the tree

@@ -123,6 +123,9 @@ set stage_depth   24.0
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root    BUFx16f_ASAP7_75t_SL
 set hold_margin   10
+# Common trunk of the top's own sinks at the core clock pin
+set trunk_cell    BUFx12f_ASAP7_75t_SL
+set trunk_count   12
 
 # ===========================================================================
 # Routing

@@ -28,6 +28,8 @@ seq_slice c4   ed11747    GDS            +16.0     0         +10.5     0        
 seq_slice s1   a4cecc6    sign-off       +9.4      0         +9.1      0          0      19,294      Port slice timing closure, 6
 seq_slice s2   1ba0ca5    sign-off       +12.3     0         +8.6      0          0      19,878      Port slice power grid, 5
 seq_slice s3   607867c    sign-off       +12.0     0         +8.6      0          0      19,878      Port slice power grid, 5
+seq_slice v1   e1d9348    GDS            +11.8     0         +10.6     0          0                  Top closure, 8
+seq_slice s4   e1d9348    sign-off       +3.2      0         +6.9      0          0      19,793      Top closure, 8
 seq_top   2    working    placement      -390.4    -30.6     not timed 9,626      --                 Top placement, run 2
 seq_top   9    c9d795d    placement      -91.5     -0.24     not timed 2          --                 Top placement, run 9
 seq_top   ci   6f195e4    placement      -40.2     -0.11     not timed not run    --                 this table (make ci)
@@ -66,7 +68,23 @@ seq_top   r11  working    extraction     -167.1    -63.81    +0.6      0        
 seq_top   r12  d417b1d    extraction     -119.8    -51.66    -2.2      0          0                  Top closure, 4
 seq_top   ci5  d417b1d    GDS, extracted -119.8    -51.66    -2.2      0          0                  Top closure, 4
 seq_top   s3   d417b1d    sign-off       -147.0    -46.43    -3.2      0          --                 Top closure, 4
+seq_top   r13  working    extraction     -156.4    -44.75    -0.1      0          0                  Top closure, 7
+seq_top   r14  working    extraction     -119.8    -51.66    -2.2      0          0                  Top closure, 7
+seq_top   r15  working    detailed route not timed not timed not timed 0          706                Top closure, 7
+seq_top   r16  working    extraction     -78.4     -23.33    +4.3      0          0                  Top closure, 7
+seq_top   r17  working    extraction     -121.1    -41.4     --        0          0                  Top closure, 7
+seq_top   r18  working    extraction     -96.5     --        --        0          0                  Top closure, 7
+seq_top   r19  working    clock tree     not timed not timed not timed not run    --                 Top closure, 7
+seq_top   r20  working    detailed route not timed not timed not timed 0          --                 Top closure, 7
+seq_top   r21  e94ebda    extraction     -125.8    -26.00    +1.2      0          0                  Top closure, 7
+seq_top   r22  working    extraction     -157.1    -49.94    +4.1      0          0                  Top closure, 7
+seq_top   ci6  e94ebda    GDS, extracted -125.8    -26.00    +1.2      0          0                  Top closure, 7
 ========= ==== ========== ============== ========= ========= ========= ========== ====== =========== ===============================
+
+Slice run v1 is the slice with its V4 vias off the memories' pin edges,
+and s4 its whole sign-off run (SIGNOFF PASS). Top runs r13 to r20 were
+made on r12's placement, and r21 and r22 on the placement that v1's views
+gave; r21 is the flow as committed at e94ebda.
 
 Runs marked "working" were made on a working tree between commits while
 the RTL was being written. Slice routing runs 3 and 9 give the sign-off

@@ -201,3 +201,132 @@ from the layout), and sign-off's clocks check passes on r12 (``--only
 clocks,sdc,constrained,exceptions -j 3``, 6,361 s, all four pass). It also decides on placement estimates, which put the far stages'
 inputs 10 to 50 ps short where the extracted wires put them 100 to 190 ps
 short.
+
+7 Common trunk and slice pin buffers
+------------------------------------
+
+On r12's extracted wires the worst path, ``u_split.port_user_q[8]`` to
+``u_split.g_far[3].payload_q[8]``, took only 17.5 ps of reconvergence
+credit: the tree builder parted the west band's branch from the far
+stages' about 140 ps below the clock pin at SS and then padded each branch
+with delay buffers of its own, since the top's registers must be clocked
+about 370 ps after the slices' pins. Both branches paid the 5% derate
+from there, and the routed skew over the top's registers was 116 ps.
+Runs r13 to r20 started from r12's placement with the flow's stage scripts
+in scratch folders; their folders were lost with the machine's restart,
+and their figures are those read from their logs at the time.
+
+====== ============================================================ ============ ============ ==========
+Run    Change on r12's placement                                     Setup WNS    Setup TNS    Hold, FF
+====== ============================================================ ============ ============ ==========
+r12    the flow of d417b1d                                           -119.8 ps    -51.66 ns    -2.2 ps
+r13    the tree stage's hold repair keeps 60 ps of setup margin       -156.4 ps    -44.75 ns    -0.1 ps
+r14    the tree builder clones the clock gates                        -119.8 ps    -51.66 ns    -2.2 ps
+r15    late long nets (5,598) kept to M4 to M7 at the repair stage    stopped      --           --
+r16    trunk of twelve BUFx12f at the clock pin                       -78.4 ps     -23.33 ns    +4.3 ps
+r17    excess hold buffers taken out at the repair stage (1,134)      -121.1 ps    -41.4 ns     --
+r18    r16's trunk and r17's trim                                    -96.5 ps     --           --
+r19    trunk of twenty BUFx12f                                        stopped      --           --
+r20    r16's trunk and each slice pin's buffer beside its pin         not ended    --           --
+====== ============================================================ ============ ============ ==========
+
+r13 left 13,369 hold buffers where r12 had 14,605, and setup fell by 37 ps.
+r14 gave r12's layout again. r15's global routes fell to -308 ps and
+detailed routing still had 706 violations after 30 minutes; it was
+stopped. r19's trunk added about 100 ps of insertion to every top
+register and its placed repair was worse than r16's; it was stopped. r20
+was in its detailed route when the machine was restarted.
+
+In r16 all the top's own sinks of core_clk (registers, clock gates,
+memories, spares) hung below a chain of twelve BUFx12f at the clock pin,
+which only the slices' pins bypass. The worst path's reconvergence credit
+rose to 44 ps, the router left no violation, and the worst ends became
+``host_tx_tvalid`` into ``u_split.port_dest_q`` (-77 ps), the split's
+port clock gate enable, far-stage payload (-74 ps) and ``tcp3_tx_tready``
+into slice 3 (-68 ps). But the tree builder had left each slice's clock
+pin buffer 50 to 60 um from its pin, and the router took slice 3's pin wire
+209 um round by M7: 106 ps of slew at the pin on extracted wires, and slice
+offsets of -50 to +35 ps from the top's mean. The tree stage now moves the
+buffer that drives each slice's clock pin to 2 um outside the pin, and
+fails if a slice's clock pin is not driven by a buffer of its own (r20 at
+the tree stage: slice offsets +1 to +7 ps at SS, slews about 12 ps).
+
+The slice's via change (section 8) gave new slice views and so a new
+top placement, which meets setup after placement (+9.5 ps; the status
+crossing now meets). On that placement r21 is the flow as committed and
+r22 the same flow without the trunk and the pin buffer move:
+
+========================================= ============ ============
+Extracted, SS unless named                 r22          r21
+========================================= ============ ============
+Trunk and slice pin buffers                none         as committed
+Setup WNS on the global routes             -145.9 ps    -165.8 ps
+Setup WNS                                  -157.1 ps    -125.8 ps
+Setup TNS                                  -49.94 ns    -26.00 ns
+Hold WNS at FF                             +4.1 ps      +1.2 ps
+Skew over the top's registers              107.8 ps     70.2 ps
+Slice offsets from the top's mean          -20 to +10   -49 to +41 ps
+Router violations                          0            0
+========================================= ============ ============
+
+CI's run of e94ebda from a clean checkout (ci6, env -i with an empty HOME,
+1 h 8 min beside a whole sign-off run of the top) wrote the same final
+layout as r21, byte for byte in its DEF, and passed.
+
+r21's worst ends are the template unit's response into slice 3's far
+stage (``u_tmpl.response_data_q[158]`` to ``u_tmpl.g_far[3].rsp_data_q``,
+-125.8 ps: launched at 848 ps and captured at 729 ps on the tree, with
+50 ps of reconvergence credit) and into slice 0's stage (-120.1 ps), the split's
+far-stage payload (-110.3 ps), slice 2's TCP outputs (-77.0 ps: slice 2's
+registers are clocked 41 ps after the top's mean on extracted wires,
+against +11 ps at the tree stage) and ``tcp3_tx_tready`` into slice 3
+(-62.9 ps). On the global routes the top's registers came out about 150
+ps later than at the tree stage while the slice pins did not, so the
+repair there saw hold misses at FF of up to 111 ps on the paths from the
+slices and the repair stage added about 2,450 hold buffers; the
+global-route estimate of the trunk is what the next change has to fix.
+Moving each pin buffer to its pin lengthened the net that feeds it: on
+r21's layout the tree's buffer one level up drives 147 to 160 um of wire
+alone to the pin buffers of slices 0, 2 and 3 (96 um for slice 1), which
+the builder had placed 50 to 60 um short of the pins, and slice 2's pin comes 58 ps
+later on extracted wires than at the tree stage (read from the routed
+database by a scratch script, not committed). A repeater on that net, or
+a pin buffer placed by the tree builder itself, is the next thing to try.
+r21's layout picture is ``runs/seq_top_trunk.png`` (flow/seq_top/image.tcl,
+placement density of the top's own cells).
+
+8 The slice's M4 rules at its memory pins
+-----------------------------------------
+
+The two rules of section 5 were traced in the slice's layout. M4.S.2: the
+core grid's M5 strap at x = 261.792 um crosses the pin edge of the ring
+store's fakeram_256x128 memories (at x = 261.738 um), and its V4 vias land
+on the memories' M4 power bars at x = 261.800 um, 38 nm from the ends of
+the wires onto the signal pins at 261.762 um, where M4 needs 40 nm. M4.W.3:
+the counter memories' (fakeregfile_64x64) M4 power bars are 96 nm tall, and
+the grid's vias onto them landed on 216 x 96 nm of M4, an even multiple of
+M4's least width. The grid stage now takes out every V4 via within 0.1 um
+of a memory's pin edge (218 on the slice; the bars keep the vias of the
+straps farther in, every 1.8 um) and joins the counter memories with rows
+of two of the kit's V4 vias, which land on 24 nm as over the ring
+memories.
+
+The slice from RTL to GDS with this grid: setup +11.8 ps at SS, hold +10.6
+ps at FF, no router violation. A scratch look at its GDS (M4 shapes in
+KLayout, not committed) found no horizontal M4 gap under 40 nm and no
+narrow M4 piece of an even multiple of 24 nm in height anywhere in the
+slice. The slice's whole sign-off run on this layout (run s4, ``make
+signoff-slice``, ``--record``, 49 minutes at ``-j 6`` beside other runs)
+gave SIGNOFF PASS in both modes, 27 checks::
+
+    PASS  slack   setup +3.2 ps at SS, hold +6.9 ps at FF (607867c: +12.0, +8.6)
+    PASS  ir      VDD 0.444% (3.11 mV), VSS 0.425% (2.98 mV), both at the
+                  counter memory u_session_ctr.u_ctr_in (607867c: 0.32%, 0.31%)
+    PASS  drc     131 of the slice's 651 windows
+    PASS  power   168.3 mW
+
+The drop at the counter memories rose by 0.9 mV. Their straps now reach
+the M4 bars through the kit's V4 vias in place of the generated ones,
+which is the likely cause; it was not traced further. 3.11 mV is also
+0.49% of the specification's 0.63 V supply.
+The top's drc check was not run again on a layout with this slice.

@@ -10,36 +10,38 @@ at the SS corner as two levels: a port slice (`seq_slice`, 20 SRAM macros),
 hardened once and placed four times, and an L-shaped top (`seq_top`, 2 SRAM
 macros) that joins them.
 
-<img src="runs/seq_top_closure.png" alt="Routed top level with the four slices, slice 3 unmirrored, and the placement density of the top's own cells" width="420">
+<img src="runs/seq_top_trunk.png" alt="Routed top level of run r21 with the four slices and the placement density of the top's own cells" width="420">
 
 ## Status
 
-The slice is signed off: the whole sign-off run of commit 607867c (`make
-signoff-slice`, recorded in `runs/signoff.csv`) gave SIGNOFF PASS in both
-modes. Its figures below come from that run, and the top's from the flow's
-own reports of the CI run of commit d417b1d (from a clean checkout), unless
-a row names another run. Later commits change only records, documents and
-the sign-off rows of `signoff/pending`; `make early-top design-top
-early-slice design-slice slack-top slack-final-top` was rerun on CI's
-checkout with them and passes.
+The slice is signed off: the whole sign-off run of the slice of commit
+e1d9348 (run s4, `make signoff-slice`, recorded in `runs/signoff.csv`)
+gave SIGNOFF PASS in both modes. Its figures below come from that run, and
+the top's from the flow's own reports of the CI run of commit e94ebda
+(from a clean checkout), unless a row names another run. Later commits
+change only records, documents and the sign-off rows of `signoff/pending`.
 `runs/runs.rst` lists every run and its record. The top is not signed off.
-Its grid now has five M8 and M9 straps of each rail in every bump pitch,
-2 um wide and alternating every 5 um, and M5 straps at the rows' far ends.
-Its tree stage delays the leaves whose registers' inputs miss while their
-outputs keep slack, and its repair on extracted wires goes on for any gain
-in setup. The routed top now misses setup by 119.8 ps at SS (from 184.7
-ps), still on the hops into slice 3's far stages, and hold at FF by 2.2 ps
-on five `time_ns` inputs; the router leaves no violation. The
-sign-off command's slack, electrical and IR drop checks on that layout
-(run r12, the same flow from CI's netlist of bff02ba) gave setup -147.0 ps
-at SS and hold -3.2 ps at FF on those inputs, both listed, met at TT, no
-electrical violation, and VDD 1.42% and VSS 2.11% against 2.5%, which pass.
-The top's drc check ran to its end on the layout of 066a344 and fails on
-two M4 rules inside the slice's own layout, at the slice memories' pin
-edges and at one place in slice 3, which the slice's own sampled drc check
-did not show. The records are `runs/seq_top_closure.rst` (Top closure) and
-`runs/seq_top_revision.rst` (Top floorplan revision). Revision B is not
-built. Open items stand in `signoff/pending`.
+
+The slice's grid stage now takes its V4 vias off the memories' pin edges
+and lands the counter memories' vias on 24 nm of M4. These were the two
+M4 rules (M4.S.2, M4.W.3) that the top's drc check had found inside the
+slice's layout; the slice passes its own sampled drc check, and the top's
+drc check has not been run on a layout with this slice. The top's own
+sinks of the core clock now hang below a common trunk of twelve buffers
+at the clock pin, which only the slices' pins bypass, and each slice's
+clock pin buffer stands beside its pin. On one placement this took the
+extracted setup from -157.1 to -125.8 ps at SS and TNS from -49.94 to
+-26.00 ns (runs r22 and r21). The placed top now meets setup (+9.5 ps),
+and the routed top meets hold (+1.2 ps at FF) and misses setup by 125.8
+ps at SS, on the hops into slice 3's far stages and the template unit's
+responses; the router leaves no violation. The sign-off command's checks
+of the top were last run on r12's layout (d417b1d): setup -147.0 ps at
+SS, hold -3.2 ps at FF, electrical, IR drop (VDD 1.42%, VSS 2.11%),
+clocks, sdc, constrained and exceptions pass; drc on r6's layout
+(066a344) failed on the slice's two M4 rules. The records are
+`runs/seq_top_closure.rst` (Top closure, sections 7 and 8 for this
+change) and `runs/seq_top_revision.rst` (Top floorplan revision).
+Revision B is not built. Open items stand in `signoff/pending`.
 
 | Work | State |
 |---|---|
@@ -47,9 +49,9 @@ built. Open items stand in `signoff/pending`.
 | RTL of both levels at full size (`NUM_REPLAY` = 1) | closed, frozen at 8246bd5 |
 | Testbench, twelve runs, passing at both levels; coverage and mutants pass | closed |
 | Slice placed, routed, GDS, spares, scan | closed |
-| Slice whole sign-off run | closed: SIGNOFF PASS at 607867c |
-| Top placed within 5% of the period | met: -23.1 ps on one end, the status crossing into the ring root (listed) |
-| Top clock tree, routing and GDS | closed in CI: no router violation, repair on extracted wires, extracted timing (d417b1d) |
+| Slice whole sign-off run | closed: SIGNOFF PASS on the slice of e1d9348 (run s4; before, 607867c) |
+| Top placed within 5% of the period | met: +9.5 ps (CI of e94ebda) |
+| Top clock tree, routing and GDS | closed in CI: common trunk, no router violation, repair on extracted wires, extracted timing (e94ebda) |
 | Top whole sign-off run | made on CI's layout of 64c1efc; on the revised top only some checks were run: lvs and routing pass and drc fails inside the slice layout on 066a344's layout (runs s2, d1), and slack, electrical, IR drop, clocks, sdc, constrained and exceptions were run on d417b1d's (run r12), where all but slack pass |
 | Top IR drop | closed: VDD 1.42%, VSS 2.11% by sign-off on run r12 (d417b1d) |
 | Top timing closure, flat timing after routing, revision B | open |
@@ -73,27 +75,27 @@ memory paths are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice setup and hold, signed off | no negative slack | +12.0 ps setup at SS, +8.6 ps hold at FF, both modes | sign-off, 607867c |
-| Slice router violations, global-route overflow | 0 | 0 and 0 | `make final-slice`, 607867c |
-| Slice static IR drop | 0.5% | VDD 0.32% (2.23 mV), VSS 0.31% (2.16 mV) | sign-off, 607867c |
-| Slice DRC, LVS, routing, equivalence, electrical | clean | pass | sign-off, 607867c |
-| Slice power at the workload | none | 168.3 mW | sign-off, 607867c |
-| Top setup, placed | WNS no worse than -37 ps | -23.1 ps on one end, the status crossing into the ring root (listed) | `make slack-top`, CI of d417b1d |
-| Top setup and hold, flat across the routed slices and the placed top | no negative slack | -23.1 ps setup at SS, -6.2 ps hold at FF (both listed) | `make flat-timing`, CI of d417b1d |
-| Top setup and hold, routed | no negative slack | -119.8 ps setup at SS (TNS -51.66 ns), hold +23.6 ps at SS and -2.2 ps at FF (both listed), on extracted wires (-200.3 ps setup on the global routes) | `make final-top`, CI of d417b1d |
+| Slice setup and hold, signed off | no negative slack | +3.2 ps setup at SS, +6.9 ps hold at FF, both modes | sign-off, run s4 (e1d9348) |
+| Slice router violations, global-route overflow | 0 | 0 and 0 | `make final-slice`, CI of e94ebda |
+| Slice static IR drop | 0.5% | VDD 0.444% (3.11 mV), VSS 0.425% (2.98 mV), at a counter memory | sign-off, run s4 (e1d9348) |
+| Slice DRC, LVS, routing, equivalence, electrical | clean | pass (drc on its sample of 131 of 651 windows) | sign-off, run s4 (e1d9348) |
+| Slice power at the workload | none | 168.3 mW | sign-off, run s4 (e1d9348) |
+| Top setup, placed | WNS no worse than -37 ps | +9.5 ps | `make slack-top`, CI of e94ebda |
+| Top setup and hold, flat across the routed slices and the placed top | no negative slack | +9.5 ps setup at SS, -5.7 ps hold at FF (listed) | `make flat-timing`, CI of e94ebda |
+| Top setup and hold, routed | no negative slack | -125.8 ps setup at SS (TNS -26.00 ns, listed), hold +18.7 ps at SS and +1.2 ps at FF, on extracted wires (-165.8 ps setup on the global routes) | `make final-top`, CI of e94ebda |
 | Top setup and hold, signed off | no negative slack | -147.0 ps setup at SS, met at TT and FF; hold -3.2 ps at FF on 19 time_ns inputs, met at SS and TT; both modes (listed) | sign-off's slack check on run r12 (d417b1d) |
 | Top static IR drop | 2.5% | VDD 1.42% (9.97 mV), VSS 2.11% (14.8 mV), worst at template memory u_tmpl_1; both pass | sign-off's ir check on run r12 (d417b1d) |
 | Live latency, host_tx to tcpN_tx | at most 12 cycles | 10 cycles | bench `+test=workload` |
 | Host beats per cycle, each direction | 1.0 | 1.0 and 1.0 | bench `+test=workload` |
 | Cells per slice | about 66,000 | 77,657 synthesized, 1 engine | `make counts` |
 | Cells at the top | about 25,000 | 36,140 synthesized | `make counts-top` |
-| SLVT share of cells | at most 35% | 10.4% in the routed slice, 9.3% at the placed top (CI of d417b1d) | `make slvt-slice slvt-top` |
-| Slice starting utilization | 63% | 64.1% at the floorplan (listed miss), 75.8% routed | `make utilization-slice` |
-| Slice clock insertion and spread, core_clk | none | 334.0 to 415.3 ps at SS, 214.0 to 271.5 ps at FF | `make clock-tree-slice` |
+| SLVT share of cells | at most 35% | 10.5% in the routed slice, 9.0% at the placed top (CI of e94ebda) | `make slvt-slice slvt-top` |
+| Slice starting utilization | 63% | 64.1% at the floorplan (listed miss), 75.7% routed | `make utilization-slice` |
+| Slice clock insertion and spread, core_clk | none | 333.3 to 413.0 ps at SS, 212.6 to 273.4 ps at FF | `make clock-tree-slice` |
 | Plain channels between slices | at most 12 um | 4.86 um | `make channels-top` |
 | Mutants caught, all modules and control | 85% and 70% | slice 29 of 30 and 20 of 20, top 29 of 30 and 20 of 20; the slice's survivor is proven equivalent, the top's is unreachable with one engine (listed) | sign-off mutants check on the bench of a0f3fb9; `make proof-reserve` |
-| RTL lines and branches covered | 90% | pass at both levels | sign-off, 607867c; `make ci` |
-| Spare cells, and the farthest cell from a spare of each type | at least 2% of logic cells, within 25 um | slice 3,240 (2.50% of 129,462) after routing, 17.5 um; top 2,618 (4.52% of 57,973) at placement (run 4), 20.2 um | `make spares-slice`, `make spares-top SPARES_TOP_STAGE=5_place` |
+| RTL lines and branches covered | 90% | pass at both levels | sign-off, run s4 (e1d9348); `make ci` |
+| Spare cells, and the farthest cell from a spare of each type | at least 2% of logic cells, within 25 um | slice 3,240 (2.55% of 127,234) after routing, 17.6 um (CI of e94ebda); top 2,618 (4.52% of 57,973) at placement (run 4), 20.2 um | `make spares-slice`, `make spares-top SPARES_TOP_STAGE=5_place` |
 
 ## Building and testing
 
@@ -113,8 +115,9 @@ through detailed routing, the reroute, the repair on extracted wires,
 extraction and the GDS merge, with the same slack and router checks; the
 sign-off command's early checks on each level's placed design;
 and the figure scripts' tests, flat timing, utilization, SLVT shares, the
-slice's clock tree and the top's channels. It took 1 h 40 min on this
-machine from a clean checkout of d417b1d, beside sign-off runs. `make
+slice's clock tree and the top's channels. It took 1 h 8 min on this
+machine from a clean checkout of e94ebda (env -i, empty HOME), beside a
+whole sign-off run of the top. `make
 model` runs the protocol models (outside CI). `make signoff` builds both
 levels and runs the whole sign-off of each, slice first, with `--record`,
 then the project's own checks and figures. Only SIGNOFF PASS from that

@@ -79,6 +79,7 @@ seq_top   r20  working    detailed route not timed not timed not timed 0        
 seq_top   r21  e94ebda    extraction     -125.8    -26.00    +1.2      0          0                  Top closure, 7
 seq_top   r22  working    extraction     -157.1    -49.94    +4.1      0          0                  Top closure, 7
 seq_top   ci6  e94ebda    GDS, extracted -125.8    -26.00    +1.2      0          0                  Top closure, 7
+seq_top   s4   e94ebda    sign-off       -110.95   -18.17    -6.7      0          0      11,052      Top closure, 9
 ========= ==== ========== ============== ========= ========= ========= ========== ====== =========== ===============================
 
 Slice run v1 is the slice with its V4 vias off the memories' pin edges,

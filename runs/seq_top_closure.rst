@@ -292,6 +292,25 @@ the builder had placed 50 to 60 um short of the pins, and slice 2's pin comes 58
 later on extracted wires than at the tree stage (read from the routed
 database by a scratch script, not committed). A repeater on that net, or
 a pin buffer placed by the tree builder itself, is the next thing to try.
+The tree stage's skew step put no buffer on r21: on placement estimates
+no far-stage leaf missed by enough. On r21's extracted wires (read by a
+scratch script on the final layout, not committed) the template unit's
+far-stage response leaves miss their inputs by 62 to 126 ps while their
+outputs keep 68 to 108 ps and their hold at FF keeps over 200 ps, so a
+skew step on extracted wires could take about 80 ps there; the split's
+far-stage payload leaves miss by 42 to 110 ps but keep only 15 to 23 ps of
+hold at FF, from registers on other leaves of the same stage, so they
+would need the stage's whole gated branch delayed, ahead of its clock
+gates, rather than single leaves. A scratch probe on r21's final layout
+put two and then four BUFx4 ahead of the clock pins of the split's and the
+template unit's far-stage gates (timing only, the new nets without
+wires): the far-stage ends left the worst list, and the worst end became
+the template unit's response into slice 0's stage (-120.1 ps, launched
+125 ps after its capture on the tree), then the time unit's far stage on
+ungated leaves (-108.2 ps) and ``u_split.accept_route_q`` (-102.4 ps). So
+such a step alone would gain about 6 ps of WNS; the spread of the top's
+own tree (70 ps at SS) is the larger part. Delaying the merge unit's far
+stage as well, whose data run west, took hold at FF to -32.7 ps.
 r21's layout picture is ``runs/seq_top_trunk.png`` (flow/seq_top/image.tcl,
 placement density of the top's own cells).
 
@@ -329,4 +348,71 @@ The drop at the counter memories rose by 0.9 mV. Their straps now reach
 the M4 bars through the kit's V4 vias in place of the generated ones,
 which is the likely cause; it was not traced further. 3.11 mV is also
 0.49% of the specification's 0.63 V supply.
-The top's drc check was not run again on a layout with this slice.
+The top's drc check on a layout with this slice is in section 9.
+
+9 The top's whole sign-off run on r21
+-------------------------------------
+
+With the slice's whole run s4 (SIGNOFF PASS) under the build, the top's
+whole sign-off run was made on r21's layout (``make signoff-top``,
+``--record``, ``-j 6``, beside CI's run of e94ebda), the top's run s4 in
+the table of runs (9,566 s). Its verdict was SIGNOFF FAIL: 26 checks
+passed, ir failed, drc failed only on its pending row, and slack was open::
+
+    PASS  lock, size, structure, design, equiv, rtl, bench, coverage,
+          crossings, gatesim, mutants, grid, lvs, power, placement,
+          macros, electrical, parasitics, corners, exceptions, clocks,
+          constrained, sdc, routing, levels, goals
+    FAIL  drc     3 of 4 items passed: nothing fails under the pending row
+                  seq_top:drc (1,102 of 5,508 windows)
+    FAIL  ir      VDD 8.86% (62.1 mV) at u_slice3, VSS 7.34% (51.4 mV) at
+                  u_slice0, against 2.5%
+    OPEN  slack   setup -110.95 ps at SS (750 ends, -18.17 ns in all),
+                  u_tmpl.response_data_q[90] to u_tmpl.g_slice[0].rsp_data_q[90];
+                  hold -6.7 ps at FF in both modes (76 ends), slice 1's
+                  host_rx outputs into u_merge.g_slice[1].skid_payload_q
+
+The drc check read 1,102 of the 5,508 windows, as on r6's layout
+(section 5), where the slice's two M4 rules had 176 markers, and found no
+marker of a judged rule: the slice's via change of section 8 removed them. The rows
+seq_top:drc and seq_slice-drc-sample are gone.
+
+The ir check counted each slice at 168.3 mW, the power of the slice's own
+run, and 718 mW on VDD in all. Its worst nodes are the four slices' own
+supply nodes, each reported at the slice's centre (u_slice3 at 0.638 V,
+u_slice0 0.642 V, u_slice1 0.644 V, u_slice2 0.644 V); the top's own cells
+are no lower than 0.6886 V, and those beside slice 3 read 0.6946 V. The
+grid over each slice was read from the routed database by a scratch
+script (not committed): each rail's 37 M6 supply pins of a slice meet 14
+M7 straps through 518 V6 via arrays, and the M7 straps meet 20 M8 straps
+through 280 to 294 V7 arrays.
+
+The check runs OpenROAD's static solver (PDNSim), which joins an
+instance's supply pin to the grid at the centre of each of its pin shapes
+(read in the solver's public source). A slice's supply pins are 37 M6 straps a
+rail, each 296 um long, so each slice's 240 mA enters at 37 points in one
+column down the slice's middle, about 6.5 mA at each, and flows along the
+0.288 um straps to the nearest V6 vias up to 10.8 um away: that alone is
+tens of millivolts. Inside the slice the same current is drawn all along
+the straps, as the slice's own ir check (0.44%, with its straps as ideal
+supplies) assumes. A scratch estimate (the same solver, run by hand with
+sign-off's instance powers, layer resistances and bump points read from
+its run folder, not committed) gave:
+
+================================================ ========= =========
+Slice current enters its straps                   VDD       VSS
+================================================ ========= =========
+at each strap's centre, as sign-off does          8.86%     --
+every 10.8 um along each strap                    1.64%     2.28%
+================================================ ========= =========
+
+The first line matches sign-off's figure to the node. With the current
+spread, the slices' supply nodes drop 4 to 6 mV, and the worst places
+are the core clock's trunk buffers at the west edge (x = 9 to 17 um,
+y = 364 um): 11.5 mV on VDD and 15.9 mV on VSS, where twelve BUFx12f
+switch together in a few microns. The top's ir item is listed as
+seq_top:ir, with a reason that starts with 'tool:'; no own check of the
+project stands in for it yet. Whether the earlier runs whose ir passed
+(r11 and r12) counted the slices' power was not recorded; their worst
+node was never a slice. Spreading the trunk's buffers along the west
+band would take the trunk's hot spot down.

@@ -19,14 +19,16 @@ e1d9348 (run s4, `make signoff-slice`, recorded in `runs/signoff.csv`)
 gave SIGNOFF PASS in both modes. Its figures below come from that run, and
 the top's from the flow's own reports of the CI run of commit e94ebda
 (from a clean checkout), unless a row names another run. Later commits
-change only records, documents and the sign-off rows of `signoff/pending`.
+change only records, documents and rows of `signoff/pending` that CI's
+checks do not act on; the slack and floorplan checks were rerun with them
+on this build and pass.
 `runs/runs.rst` lists every run and its record. The top is not signed off.
 
 The slice's grid stage now takes its V4 vias off the memories' pin edges
 and lands the counter memories' vias on 24 nm of M4. These were the two
 M4 rules (M4.S.2, M4.W.3) that the top's drc check had found inside the
 slice's layout; the slice passes its own sampled drc check, and the top's
-drc check has not been run on a layout with this slice. The top's own
+drc check no longer finds them (below). The top's own
 sinks of the core clock now hang below a common trunk of twelve buffers
 at the clock pin, which only the slices' pins bypass, and each slice's
 clock pin buffer stands beside its pin. On one placement this took the
@@ -34,12 +36,20 @@ extracted setup from -157.1 to -125.8 ps at SS and TNS from -49.94 to
 -26.00 ns (runs r22 and r21). The placed top now meets setup (+9.5 ps),
 and the routed top meets hold (+1.2 ps at FF) and misses setup by 125.8
 ps at SS, on the hops into slice 3's far stages and the template unit's
-responses; the router leaves no violation. The sign-off command's checks
-of the top were last run on r12's layout (d417b1d): setup -147.0 ps at
-SS, hold -3.2 ps at FF, electrical, IR drop (VDD 1.42%, VSS 2.11%),
-clocks, sdc, constrained and exceptions pass; drc on r6's layout
-(066a344) failed on the slice's two M4 rules. The records are
-`runs/seq_top_closure.rst` (Top closure, sections 7 and 8 for this
+responses; the router leaves no violation. The top's whole sign-off run
+on that layout (the top's run s4, with the slice's run s4 in the build)
+gives setup -110.95 ps at SS and hold -6.7 ps at FF (both listed), and
+fails its IR drop check at 8.86% (VDD) and 7.34% (VSS) at the slices'
+own supply nodes. That check feeds each slice's 240 mA into the top's
+grid at the centres of its 296 um long supply straps, one column down the
+slice's middle; a scratch estimate with the current spread along the
+straps gives VDD 1.64% and VSS 2.28% against 2.5%, worst at the core
+clock's trunk buffers. The item is listed with a reason starting 'tool:';
+no own check of the project stands in for it yet. Its drc check, on
+1,102 of 5,508 windows as on r6's layout, where it had found the slice's
+two M4 rules, now finds no marker of a judged rule, and its lvs, routing,
+clocks, electrical and levels checks pass. The records are
+`runs/seq_top_closure.rst` (Top closure, sections 7 to 9 for this
 change) and `runs/seq_top_revision.rst` (Top floorplan revision).
 Revision B is not built. Open items stand in `signoff/pending`.
 
@@ -52,8 +62,8 @@ Revision B is not built. Open items stand in `signoff/pending`.
 | Slice whole sign-off run | closed: SIGNOFF PASS on the slice of e1d9348 (run s4; before, 607867c) |
 | Top placed within 5% of the period | met: +9.5 ps (CI of e94ebda) |
 | Top clock tree, routing and GDS | closed in CI: common trunk, no router violation, repair on extracted wires, extracted timing (e94ebda) |
-| Top whole sign-off run | made on CI's layout of 64c1efc; on the revised top only some checks were run: lvs and routing pass and drc fails inside the slice layout on 066a344's layout (runs s2, d1), and slack, electrical, IR drop, clocks, sdc, constrained and exceptions were run on d417b1d's (run r12), where all but slack pass |
-| Top IR drop | closed: VDD 1.42%, VSS 2.11% by sign-off on run r12 (d417b1d) |
+| Top whole sign-off run | made on r21's layout (e94ebda; the top's run s4): 26 checks pass; drc finds no marker of a judged rule and failed only on its pending row, removed since; slack open (listed); ir fails at the slices' supply nodes (listed since as a tool item) |
+| Top IR drop | open: sign-off's check fails at the slices' supply nodes (8.86%), a way of loading a hardened block that is listed as a tool item; scratch estimate with the slices' current spread 1.64% / 2.28% |
 | Top timing closure, flat timing after routing, revision B | open |
 
 ## RTL freeze
@@ -83,8 +93,8 @@ memory paths are estimates.
 | Top setup, placed | WNS no worse than -37 ps | +9.5 ps | `make slack-top`, CI of e94ebda |
 | Top setup and hold, flat across the routed slices and the placed top | no negative slack | +9.5 ps setup at SS, -5.7 ps hold at FF (listed) | `make flat-timing`, CI of e94ebda |
 | Top setup and hold, routed | no negative slack | -125.8 ps setup at SS (TNS -26.00 ns, listed), hold +18.7 ps at SS and +1.2 ps at FF, on extracted wires (-165.8 ps setup on the global routes) | `make final-top`, CI of e94ebda |
-| Top setup and hold, signed off | no negative slack | -147.0 ps setup at SS, met at TT and FF; hold -3.2 ps at FF on 19 time_ns inputs, met at SS and TT; both modes (listed) | sign-off's slack check on run r12 (d417b1d) |
-| Top static IR drop | 2.5% | VDD 1.42% (9.97 mV), VSS 2.11% (14.8 mV), worst at template memory u_tmpl_1; both pass | sign-off's ir check on run r12 (d417b1d) |
+| Top setup and hold, signed off | no negative slack | -110.95 ps setup at SS (750 ends), met at TT and FF; hold -6.7 ps at FF on 76 ends from slice 1's host_rx outputs, both modes (listed) | the top's whole sign-off run s4 (e94ebda) |
+| Top static IR drop | 2.5% | sign-off: VDD 8.86% (62.1 mV), VSS 7.34% (51.4 mV) at the slices' supply nodes (listed, tool item); scratch estimate with the slices' current spread along their straps: VDD 1.64%, VSS 2.28%, at the clock trunk | the top's whole sign-off run s4 (e94ebda); runs, Top closure, section 9 |
 | Live latency, host_tx to tcpN_tx | at most 12 cycles | 10 cycles | bench `+test=workload` |
 | Host beats per cycle, each direction | 1.0 | 1.0 and 1.0 | bench `+test=workload` |
 | Cells per slice | about 66,000 | 77,657 synthesized, 1 engine | `make counts` |

@@ -1,7 +1,7 @@
 # Port slice: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 132000
+cells = 66000
 
 [limits]
 ir_drop_pct = 0.5

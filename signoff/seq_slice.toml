@@ -4,11 +4,6 @@
 include = "signoff/seq_slice.limits.toml"
 design  = "designs/seq_slice.json"
 
-# The locked planned size is twice the 66,000 cells a slice; this keeps the
-# size bar at 1.5 times 66,000.
-[limits]
-size_ratio = 0.75
-
 [files]
 synth = "build/seq_slice/1_synth.v"
 def   = "build/seq_slice/6_final.def"

@@ -1,7 +1,7 @@
 # Session layer top: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 50000
+cells = 25000
 
 [limits]
 ir_drop_pct = 2.5

@@ -4,11 +4,6 @@
 include = ["signoff/seq_top.limits.toml", "flow/seq_top/bumps.toml"]
 design  = "designs/seq_top.json"
 
-# The locked planned size is twice the 25,000 cells of the top; this keeps
-# the size bar at 1.5 times 25,000.
-[limits]
-size_ratio = 0.75
-
 [files]
 synth = "build/seq_top/1_synth.v"
 def   = "build/seq_top/6_final.def"

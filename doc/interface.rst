@@ -79,7 +79,7 @@ Port                       Dir    Width  Clock       Function
 
 Every slice output comes from a register, and every input is registered
 at or beside the port. ``core_rst_n`` and ``ring_rst_n`` come from top
-registers. ``NUM_REPLAY`` (1 to 4, default 3) is the only parameter.
+registers. ``NUM_REPLAY`` (1 to 4, default 1) is the only parameter.
 
 Table 2 lists the slice's ports. A port group written with ``*`` has the
 signals and widths of the top's group of the same kind.
@@ -89,13 +89,15 @@ Port                     Dir    Width  Function
 =======================  =====  =====  ===========================================================
 ``core_clk``             in     1      core clock
 ``ring_clk``             in     1      register ring clock
-``core_rst_n``           in     1      core reset, active low, synchronous to ``core_clk``
-``ring_rst_n``           in     1      ring reset, active low, synchronous to ``ring_clk``
+``core_rst_n``           in     1      core reset, active low, synchronous to ``core_clk``, held
+                                       low for at least 64 cycles
+``ring_rst_n``           in     1      ring reset, active low, synchronous to ``ring_clk``, held
+                                       low for at least 16 cycles
 ``host_tx_*``            in     as     this slice's messages and counter sets from the split
                                 top
 ``host_rx_*``            out    as     to the merge, with descriptor bits 7:6 at 0
                                 top
-``tcp_tx_*``             out    as     ``tcpN_tx_`` of the top, tuser bit 6 marking a first beat
+``tcp_tx_*``             out    as     ``tcpN_tx_`` of the top, tuser bits 7:6 at 01 on a first beat
                                 top
 ``tcp_rx_*``             in     as     ``tcpN_rx_`` of the top
                                 top
@@ -175,7 +177,9 @@ changes, and the length does not change. The session's counter advances by
 one, wrapping from 999,999,999 to 0.
 
 The SendingTime written is the formatter's value in the cycle in which the
-message's first beat enters the slice's stamper. That value is ``time_ns``
+message's first beat enters the slice's stamper. At the slice's ports this
+is the ``time_bcd`` value at the edge before the one that takes the first
+beat at ``host_tx_``. That value is ``time_ns``
 plus the formatter's own latency, truncated to the microsecond, and lies
 within 100 ns of ``time_ns`` in that cycle. A first beat accepted at
 ``host_tx_`` can wait in the top's stages while the slice holds its input
@@ -189,7 +193,8 @@ the first beat leaves at ``tcpN_tx_``.
 
 A counter set (opcode 1) is one beat with ``tlast`` high. ``tdata[35:0]`` is
 the next outbound MsgSeqNum and ``tdata[99:64]`` the next expected inbound
-MsgSeqNum, both BCD with digits 0 to 9. It sets both counters of the
+MsgSeqNum, both BCD with digits 0 to 9. The length field and ``tkeep`` of a
+counter set are ignored. It sets both counters of the
 session, and it marks the session's next index entry, so that a replay
 ignores every older entry of the session. It sends nothing. After a power-up
 the counters hold no defined value, and the host must set every session it
@@ -482,6 +487,9 @@ ring contents are memories and keep their values, but the ring contents are
 never read again. The ring domain keeps serving flits. STATUS bit 1 and
 TOP_STATUS bits 1 and 0 read 0 while the core domain is in reset, counter
 registers return the last snapshot or 0, and the below-ring flag is kept.
+An inbound message that the reset cuts may already have advanced its
+session's expected value, so the host sets the expected values again after
+a core reset.
 
 A ring reset alone clears the ring domain at both levels. The ring ports
 forward nothing, and a flit that arrives is dropped. The below-ring flag and

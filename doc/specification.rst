@@ -105,8 +105,8 @@ slot that straddles two beats holds one value. The CheckSum is corrected
 rather than summed afresh. The new value is the old one plus the byte sum of the
 written slots minus that of the bytes they replace, modulo 256. The stamper
 keeps one beat of delay so that it can rewrite CheckSum digits that
-straddle the last two beats. A message shorter than 68 bytes cannot hold
-both slots and keeps its CheckSum.
+straddle the last two beats. A message shorter than 68 bytes keeps its
+CheckSum.
 
 2.3 Ring store and message index
 --------------------------------
@@ -173,7 +173,8 @@ adds one cycle to the inbound path.
 An engine takes a request, sets the session's hold in the egress and reads
 ``egress_entry``, the entry of the last message that passed the egress
 decision point, in the same cycle. The request covers entries up to that
-boundary. It then finds the session's oldest usable entry, starting at the
+boundary. It then finds the session's oldest usable entry up to the head,
+after the boundary too, starting at the
 session's mark if one is valid. If there is none, the whole request is
 referred to the host with reason 2. If BeginSeqNo is below that entry's
 MsgSeqNum, it is referred with reason 1. Otherwise the engine walks the

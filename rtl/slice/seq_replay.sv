@@ -170,6 +170,23 @@ module seq_replay
     return greater[0];
   endfunction
 
+  // Plus 500,000,000 modulo 10^9, which moves the top digit alone
+  function automatic logic [3:0] half_turn_digit(input logic [3:0] digit);
+    return (digit >= 4'd5) ? digit - 4'd5 : digit + 4'd5;
+  endfunction
+
+  // Sending order across the counter wrap: early precedes late when late
+  // follows it by less than 500,000,000 modulo 10^9. early_half is early
+  // plus 500,000,000 modulo 10^9, kept in a register so that both compares
+  // run side by side.
+  function automatic logic seq_before(input logic [35:0] early, input logic [35:0] early_half,
+                                      input logic [35:0] late);
+    if (early[35:32] < 4'd5) begin
+      return bcd_greater(late, early) & bcd_greater(early_half, late);
+    end
+    return bcd_greater(late, early) | bcd_greater(early_half, late);
+  endfunction
+
   function automatic logic [15:0] bcd_add16(input logic [15:0] left, input logic [15:0] right);
     logic [15:0] result;
     logic [4:0]  digit_sum_value;
@@ -422,6 +439,10 @@ module seq_replay
   logic [5:0]  session_q;
   logic [35:0] begin_q;
   logic [35:0] end_q;
+  logic [3:0]  begin_half_digit_q;
+  logic [3:0]  end_half_digit_q;
+  logic [35:0] begin_half;
+  logic [35:0] end_half;
 
   assign request_load = (state_q == S_IDLE) & rq_valid;
 
@@ -433,10 +454,15 @@ module seq_replay
   );
 
   always_ff @(posedge request_clk) begin
-    session_q <= rq_session;
-    begin_q   <= rq_begin;
-    end_q     <= rq_end;
+    session_q          <= rq_session;
+    begin_q            <= rq_begin;
+    end_q              <= rq_end;
+    begin_half_digit_q <= half_turn_digit(rq_begin[35:32]);
+    end_half_digit_q   <= half_turn_digit(rq_end[35:32]);
   end
+
+  assign begin_half = {begin_half_digit_q, begin_q[31:0]};
+  assign end_half   = {end_half_digit_q, end_q[31:0]};
 
   logic        index_for_me;
   logic        entry_load;
@@ -541,6 +567,9 @@ module seq_replay
   assign run_start_ahead = (write_beat == run_start_q[20:5]) & (run_start_q[4:0] != 5'd0);
   assign end_nonzero     = end_q != 36'd0;
 
+  // An entry precedes BeginSeqNo exactly when BeginSeqNo plus 500,000,000
+  // precedes the entry, which keeps the request side as the early operand
+  // of every order check.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       window_ok_q       <= 1'b0;
@@ -558,9 +587,9 @@ module seq_replay
       intact_ok_q       <= ~start_ahead & not_past(cur_intact_end_q, write_beat);
       grant_ok_q        <= ~start_ahead & not_past(cur_grant_end_q, write_beat);
       session_match_q   <= cur_session_q == session_q;
-      seq_below_q       <= bcd_greater(begin_q, cur_seq_q);
-      seq_above_q       <= end_nonzero & bcd_greater(cur_seq_q, end_q);
-      begin_below_q     <= bcd_greater(cur_seq_q, begin_q);
+      seq_below_q       <= seq_before(begin_half, begin_q, cur_seq_q);
+      seq_above_q       <= end_nonzero & seq_before(end_q, end_half, cur_seq_q);
+      begin_below_q     <= seq_before(begin_q, begin_half, cur_seq_q);
       run_window_ok_q   <= window_test(run_entry_d_q, run_less_size_q, tail);
       run_grant_ok_q    <= ~run_start_ahead & not_past(run_grant_end_q, write_beat);
       first_window_ok_q <= window_test(first_entry_d_q, first_less_size_q, tail);

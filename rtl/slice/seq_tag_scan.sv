@@ -33,17 +33,19 @@ module seq_tag_scan
   localparam int WINDOW_BYTES = TAIL + KEEP_W;
   localparam int DIGIT_FIRST  = TAIL - SEQ_DIGITS;
   localparam int DIGIT_BYTES  = WINDOW_BYTES - 1 - DIGIT_FIRST;
-  localparam int TAGS         = 3;
+  localparam int VALUE_TAGS   = 3;
+  localparam int TAGS         = 4;
 
+  // Tags whose value is kept come first
   localparam int TAG_SEQ       = 0;
   localparam int TAG_BEGIN_SEQ = 1;
   localparam int TAG_END_SEQ   = 2;
+  localparam int TAG_TYPE      = 3;
 
   localparam logic [7:0] CHAR_EQUAL = 8'h3D;
   localparam logic [7:0] CHAR_ZERO  = 8'h30;
   localparam logic [7:0] CHAR_NINE  = 8'h39;
   localparam logic [7:0] CHAR_ONE   = 8'h31;
-  localparam logic [7:0] CHAR_TWO   = 8'h32;
   localparam logic [7:0] CHAR_THREE = 8'h33;
   localparam logic [7:0] CHAR_FOUR  = 8'h34;
   localparam logic [7:0] CHAR_FIVE  = 8'h35;
@@ -54,13 +56,12 @@ module seq_tag_scan
   localparam int CLASS_EQUAL = 1;
   localparam int CLASS_DIGIT = 2;
   localparam int CLASS_ONE   = 3;
-  localparam int CLASS_TWO   = 4;
-  localparam int CLASS_THREE = 5;
-  localparam int CLASS_FOUR  = 6;
-  localparam int CLASS_FIVE  = 7;
-  localparam int CLASS_SIX   = 8;
-  localparam int CLASS_SEVEN = 9;
-  localparam int CLASSES     = 10;
+  localparam int CLASS_THREE = 4;
+  localparam int CLASS_FOUR  = 5;
+  localparam int CLASS_FIVE  = 6;
+  localparam int CLASS_SIX   = 7;
+  localparam int CLASS_SEVEN = 8;
+  localparam int CLASSES     = 9;
 
   function automatic logic [CLASSES-1:0] byte_class(input logic [7:0] value);
     byte_class              = '0;
@@ -68,7 +69,6 @@ module seq_tag_scan
     byte_class[CLASS_EQUAL] = value == CHAR_EQUAL;
     byte_class[CLASS_DIGIT] = value >= CHAR_ZERO && value <= CHAR_NINE;
     byte_class[CLASS_ONE]   = value == CHAR_ONE;
-    byte_class[CLASS_TWO]   = value == CHAR_TWO;
     byte_class[CLASS_THREE] = value == CHAR_THREE;
     byte_class[CLASS_FOUR]  = value == CHAR_FOUR;
     byte_class[CLASS_FIVE]  = value == CHAR_FIVE;
@@ -87,13 +87,12 @@ module seq_tag_scan
   logic [CLASSES-1:0]      window_class [WINDOW_BYTES];
   logic [WINDOW_BYTES-1:0] is_soh;
   logic [WINDOW_BYTES-1:0] is_digit;
-  logic [WINDOW_BYTES-1:0] is_two;
   logic [WINDOW_BYTES-1:0] prefix_seq;
   logic [WINDOW_BYTES-1:0] prefix_type;
   logic [WINDOW_BYTES-1:0] prefix_begin_seq;
   logic [WINDOW_BYTES-1:0] prefix_end_seq;
   logic [KEEP_W-1:0]       field_end [TAGS];
-  logic [KEEP_W-1:0]       type_end;
+  logic [KEEP_W-1:0]       single_two;
 
   // Byte classes are decoded from the stage ahead and registered beside
   // in_data, to keep the wide byte compares and their fan-out off the field
@@ -135,7 +134,6 @@ module seq_tag_scan
     for (int i = 0; i < WINDOW_BYTES; i++) begin
       is_soh[i]   = window_class[i][CLASS_SOH];
       is_digit[i] = window_class[i][CLASS_DIGIT];
-      is_two[i]   = window_class[i][CLASS_TWO];
     end
   end
 
@@ -171,11 +169,19 @@ module seq_tag_scan
         hit[TAG_SEQ]       = hit[TAG_SEQ]       || (run && prefix_seq[TAIL+e-d-1]);
         hit[TAG_BEGIN_SEQ] = hit[TAG_BEGIN_SEQ] || (run && prefix_begin_seq[TAIL+e-d-1]);
         hit[TAG_END_SEQ]   = hit[TAG_END_SEQ]   || (run && prefix_end_seq[TAIL+e-d-1]);
+        hit[TAG_TYPE]      = hit[TAG_TYPE]      || (run && prefix_type[TAIL+e-d-1]);
       end
       for (int t = 0; t < TAGS; t++) begin
         field_end[t][e] = in_keep[e] && is_soh[TAIL+e] && hit[t];
       end
-      type_end[e] = in_keep[e] && is_soh[TAIL+e] && is_two[TAIL+e-1] && prefix_type[TAIL+e-2];
+    end
+  end
+
+  // Lanes after exactly one digit, a 2, which at a MsgType field end is the
+  // ResendRequest value
+  always_comb begin
+    for (int e = 0; e < KEEP_W; e++) begin
+      single_two[e] = is_digit[TAIL+e-1] && window_nibble[TAIL+e-1] == 4'd2 && !is_digit[TAIL+e-2];
     end
   end
 
@@ -183,7 +189,7 @@ module seq_tag_scan
   logic                     s1_first_q;
   logic                     s1_resolve_q;
   logic [KEEP_W-1:0]        s1_field_end_q [TAGS];
-  logic                     s1_type_q;
+  logic [KEEP_W-1:0]        s1_single_two_q;
   logic [4*DIGIT_BYTES-1:0] s1_nibble_q;
   logic [DIGIT_BYTES-1:0]   s1_digit_q;
 
@@ -193,9 +199,9 @@ module seq_tag_scan
   end
 
   always_ff @(posedge clk) begin
-    s1_first_q   <= in_first;
-    s1_resolve_q <= in_resolve;
-    s1_type_q    <= |type_end;
+    s1_first_q      <= in_first;
+    s1_resolve_q    <= in_resolve;
+    s1_single_two_q <= single_two;
     for (int t = 0; t < TAGS; t++) s1_field_end_q[t] <= field_end[t];
     for (int i = 0; i < DIGIT_BYTES; i++) begin
       s1_nibble_q[4*i +: 4] <= window_nibble[DIGIT_FIRST+i];
@@ -208,8 +214,8 @@ module seq_tag_scan
   // ===========================================================================
 
   logic [KEEP_W-1:0]       first_end [TAGS];
-  logic [4*SEQ_DIGITS-1:0] field_nibble [TAGS];
-  logic [SEQ_DIGITS-1:0]   field_digit [TAGS];
+  logic [4*SEQ_DIGITS-1:0] field_nibble [VALUE_TAGS];
+  logic [SEQ_DIGITS-1:0]   field_digit [VALUE_TAGS];
 
   // Lowest field end wins. The ends at or below each lane are ORed in
   // doubling spans, five steps for 32 lanes.
@@ -227,7 +233,7 @@ module seq_tag_scan
   // Digit k counts back from the field's closing SOH. Each output bit is
   // one OR over the lanes, so that it maps as a tree and not a chain.
   always_comb begin
-    for (int t = 0; t < TAGS; t++) begin
+    for (int t = 0; t < VALUE_TAGS; t++) begin
       for (int k = 0; k < SEQ_DIGITS; k++) begin
         logic [KEEP_W-1:0] digit_pick;
         for (int b = 0; b < 4; b++) begin
@@ -250,8 +256,8 @@ module seq_tag_scan
   logic                    s2_resolve_q;
   logic                    s2_type_q;
   logic [TAGS-1:0]         s2_found_q;
-  logic [4*SEQ_DIGITS-1:0] s2_nibble_q [TAGS];
-  logic [SEQ_DIGITS-1:0]   s2_digit_q [TAGS];
+  logic [4*SEQ_DIGITS-1:0] s2_nibble_q [VALUE_TAGS];
+  logic [SEQ_DIGITS-1:0]   s2_digit_q [VALUE_TAGS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) s2_valid_q <= 1'b0;
@@ -261,9 +267,11 @@ module seq_tag_scan
   always_ff @(posedge clk) begin
     s2_first_q   <= s1_first_q;
     s2_resolve_q <= s1_resolve_q;
-    s2_type_q    <= s1_type_q;
+    s2_type_q    <= |(first_end[TAG_TYPE] & s1_single_two_q);
     for (int t = 0; t < TAGS; t++) begin
-      s2_found_q[t]  <= |s1_field_end_q[t];
+      s2_found_q[t] <= |s1_field_end_q[t];
+    end
+    for (int t = 0; t < VALUE_TAGS; t++) begin
       s2_nibble_q[t] <= field_nibble[t];
       s2_digit_q[t]  <= field_digit[t];
     end
@@ -273,17 +281,18 @@ module seq_tag_scan
   // Stage 2: values and the message's first of each tag
   // ===========================================================================
 
-  logic [BCD_W-1:0] beat_value [TAGS];
+  logic [BCD_W-1:0] beat_value [VALUE_TAGS];
+  logic [TAGS-1:0]  earlier;
   logic [TAGS-1:0]  found;
-  logic [BCD_W-1:0] value [TAGS];
+  logic [BCD_W-1:0] value [VALUE_TAGS];
   logic             type_request;
   logic [TAGS-1:0]  found_q;
-  logic [BCD_W-1:0] value_q [TAGS];
+  logic [BCD_W-1:0] value_q [VALUE_TAGS];
   logic             type_request_q;
 
   // Digits above the field's first are zero
   always_comb begin
-    for (int t = 0; t < TAGS; t++) begin
+    for (int t = 0; t < VALUE_TAGS; t++) begin
       logic run;
       run = 1'b1;
       for (int k = 0; k < SEQ_DIGITS; k++) begin
@@ -295,12 +304,13 @@ module seq_tag_scan
 
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
-      logic earlier;
-      earlier  = found_q[t] && !s2_first_q;
-      found[t] = earlier || s2_found_q[t];
-      value[t] = earlier ? value_q[t] : beat_value[t];
+      earlier[t] = found_q[t] && !s2_first_q;
+      found[t]   = earlier[t] || s2_found_q[t];
     end
-    type_request = (type_request_q && !s2_first_q) || s2_type_q;
+    for (int t = 0; t < VALUE_TAGS; t++) begin
+      value[t] = earlier[t] ? value_q[t] : beat_value[t];
+    end
+    type_request = earlier[TAG_TYPE] ? type_request_q : s2_type_q;
   end
 
   always_ff @(posedge clk) begin
@@ -315,7 +325,7 @@ module seq_tag_scan
 
   always_ff @(posedge clk) begin
     if (s2_valid_q) begin
-      for (int t = 0; t < TAGS; t++) value_q[t] <= value[t];
+      for (int t = 0; t < VALUE_TAGS; t++) value_q[t] <= value[t];
     end
   end
 

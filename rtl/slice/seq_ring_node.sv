@@ -86,6 +86,7 @@ module seq_ring_node
   logic                      acknowledge_ring;
   logic                      capture;
   logic                      copy;
+  logic                      request_sent_q;
   logic                      snapshot_clk;
   logic                      copy_clk;
   logic [COUNTERS-1:0][31:0] snapshot_q;
@@ -99,14 +100,14 @@ module seq_ring_node
 
   assign capture = request_core != acknowledge_q;
 
-  always_ff @(posedge core_clk) begin
-    if (core_reset) acknowledge_q <= 1'b0;
-    else            acknowledge_q <= request_core;
-  end
+  // The acknowledge has no reset and captures go on through a core reset.
+  // A reset that forced the acknowledge would answer a request with no
+  // capture behind it, and the ring could copy the snapshot as it changed.
+  always_ff @(posedge core_clk) acknowledge_q <= request_core;
 
   seq_clock_gate u_snapshot_gate (
     .clk       (core_clk),
-    .enable    (capture || core_reset),
+    .enable    (capture),
     .scan_en   (scan_en),
     .gated_clk (snapshot_clk)
   );
@@ -124,14 +125,21 @@ module seq_ring_node
   // has crossed, so copy_q takes it without a synchronizer.
   assign copy = acknowledge_ring == request_q;
 
+  // The first copy after a ring reset only sends a request and leaves copy_q
+  // at 0, because the snapshot it would take was captured before the release.
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) request_q <= 1'b0;
-    else if (copy)  request_q <= !request_q;
+    if (ring_reset) begin
+      request_q      <= 1'b0;
+      request_sent_q <= 1'b0;
+    end else if (copy) begin
+      request_q      <= !request_q;
+      request_sent_q <= 1'b1;
+    end
   end
 
   seq_clock_gate u_copy_gate (
     .clk       (ring_clk),
-    .enable    (copy || ring_reset),
+    .enable    ((copy && request_sent_q) || ring_reset),
     .scan_en   (scan_en),
     .gated_clk (copy_clk)
   );

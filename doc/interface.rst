@@ -313,9 +313,14 @@ Status   Condition                     Meaning                              E af
 3        no well-formed field 34       no MsgSeqNum found                   E
 =======  ============================  ===================================  ===============
 
-A message whose field 35 has the value 2 and which has well-formed fields 7
-and 16 is a ResendRequest of (BeginSeqNo, EndSeqNo), where EndSeqNo 0 means
-up to the last message sent. It is queued for a replay engine whatever its
+A message whose first well-formed field 35 is the single character 2 and
+which has well-formed fields 7 and 16 is a ResendRequest of (BeginSeqNo,
+EndSeqNo), where EndSeqNo 0 means up to the last message sent. A request's
+MsgSeqNum values are compared in sending order across the wrap: a number is
+below another that it precedes by less than 500,000,000, modulo
+10\ :sup:`9`. Reason 1 of Table 9 uses the same order. A request is queued
+once its first four beats, or all its beats if it has fewer, have been
+taken, so its replay can begin before its last beat arrives. It is queued for a replay engine whatever its
 status. Every message is forwarded to the host unchanged with its status.
 SequenceReset messages from the exchange are not interpreted, so the host
 sets the expected value by a counter set if it wishes.
@@ -475,7 +480,7 @@ because the time formatter needs four of its 35-cycle periods to produce its
 first time.
 
 A core reset alone clears every control register of the core domain at both
-levels. Every core port stops, with ``tvalid`` low on ``host_rx_`` and
+levels, except the counter snapshot's acknowledge. Every core port stops, with ``tvalid`` low on ``host_rx_`` and
 ``tcpN_tx_`` and ``tready`` low on ``host_tx_`` and ``tcpN_rx_``. A message
 partly sent on an output is cut without ``tlast``, and the neighbour drops
 it. A message partly received is dropped. Messages in flight, queued
@@ -487,15 +492,19 @@ ring contents are memories and keep their values, but the ring contents are
 never read again. The ring domain keeps serving flits. STATUS bit 1 and
 TOP_STATUS bits 1 and 0 read 0 while the core domain is in reset, counter
 registers return the last snapshot or 0, and the below-ring flag is kept.
+A read served four ``ring_clk`` cycles or more after ``core_clk`` edge A + 6
+returns STATUS bit 1 and TOP_STATUS bits 1 and 0 at 0, and one served four
+cycles or more after edge R + 70 returns both bits 1 at 1.
 An inbound message that the reset cuts may already have advanced its
 session's expected value, so the host sets the expected values again after
 a core reset.
 
 A ring reset alone clears the ring domain at both levels. The ring ports
 forward nothing, and a flit that arrives is dropped. The below-ring flag and
-the counter snapshots are cleared. The core domain runs on, and its event
-counters keep counting, so the first snapshot after the release shows
-their current values.
+the counter snapshots are cleared, and the snapshots read 0 until the first
+snapshot after the release, which is in place by edge R + 24. The core
+domain runs on, and its event counters keep counting, so the first snapshot
+after the release shows their current values.
 
 Both resets together act as both alone.
 

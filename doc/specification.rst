@@ -180,6 +180,8 @@ referred to the host with reason 2. If BeginSeqNo is below that entry's
 MsgSeqNum, it is referred with reason 1. Otherwise the engine walks the
 window forward to the boundary and serves the entries of the session whose
 MsgSeqNum lies from BeginSeqNo to EndSeqNo (0 means up to the boundary).
+MsgSeqNum values are compared in sending order across the wrap: a number
+is below another that it precedes by less than 500,000,000, modulo 10\ :sup:`9`.
 
 The engine rechecks the window at every entry it reads and the overwrite
 rule at every egress grant. A resent application message is the stored one
@@ -382,7 +384,9 @@ Status levels          core to      ``seq_sync``                            core
 
 Clock gates are ICGx1 behind ``seq_clock_gate``, with SE on ``scan_en``.
 Each gate's enable is its load condition OR its domain's reset, so that
-gated registers see a synchronous reset. A register group of 64 bits or
+gated registers see a synchronous reset. The counter snapshot's gate opens
+only at a capture that the ring has requested, so the snapshot never
+changes while the ring copies it. A register group of 64 bits or
 more that shares one enable has a gate.
 
 The top's clock tree reaches each slice's clock pin early by that slice's
@@ -407,7 +411,9 @@ asynchronous at the top's pins. Each is synchronized in its own domain by
 two stages, held for a fixed number of cycles after its synchronized
 release, and pipelined to the units. Every flop resets synchronously,
 because no ASAP7 scan flop has an asynchronous reset. Control registers
-have a reset and wide data registers do not. A domain in reset accepts no
+have a reset and wide data registers do not. The counter snapshot's
+acknowledge has none, so that it follows the ring's request through a core
+reset. A domain in reset accepts no
 transfer on any of its ports. Table 7 gives the structure as the RTL
 implements it.
 

@@ -76,8 +76,8 @@ def find_tag(data, tag, limit=None):
     return position
 
 
-def read_number_field(data, tag, limit=None):
-    """Value of the first well-formed field (SOH, tag, =, 1 to 9 digits, SOH) within limit bytes; else None."""
+def read_field_digits(data, tag, limit=None):
+    """Digits of the first well-formed field (SOH, tag, =, 1 to 9 digits, SOH) within limit bytes; else None."""
     window = bytes(data if limit is None else data[:limit])
     pattern = bytes([SOH]) + tag + b"="
     position = window.find(pattern)
@@ -88,9 +88,21 @@ def read_number_field(data, tag, limit=None):
             return None
         digits = window[start:end]
         if 1 <= len(digits) <= SEQ_DIGITS and all(0x30 <= byte <= 0x39 for byte in digits):
-            return int(digits)
+            return digits
         position = window.find(pattern, position + 1)
     return None
+
+
+def read_number_field(data, tag, limit=None):
+    """Value of the first well-formed field within limit bytes; else None."""
+    digits = read_field_digits(data, tag, limit)
+    return None if digits is None else int(digits)
+
+
+# Sending order across the MsgSeqNum wrap
+def seq_below(value, other):
+    """True when value precedes other by less than half the modulus."""
+    return 0 < (other - value) % SEQ_MODULUS < SEQ_MODULUS // 2
 
 
 # Message building

@@ -209,7 +209,7 @@ class SliceModel:
     def decode_resend_request(data):
         """(BeginSeqNo, EndSeqNo) of a ResendRequest, or None."""
         window = bytes(data[:fixmsg.SEARCH_BYTES])
-        if fixmsg.read_number_field(window, b"35") != 2:
+        if fixmsg.read_field_digits(window, b"35") != b"2":
             return None
         begin = fixmsg.read_number_field(window, b"7")
         end = fixmsg.read_number_field(window, b"16")
@@ -303,7 +303,7 @@ class SliceModel:
         oldest = self.oldest_entry(session)
         if oldest is None:
             return REASON_NO_MESSAGE, request.begin
-        if request.begin < self.index.read(oldest).seq:
+        if fixmsg.seq_below(request.begin, self.index.read(oldest).seq):
             return REASON_BELOW_RING, request.begin
 
         next_unsent = request.begin
@@ -315,9 +315,9 @@ class SliceModel:
             record = self.index.read(entry)
             entry_number = entry
             entry = self.index.next_entry(entry)
-            if record.session != session or record.seq < request.begin:
+            if record.session != session or fixmsg.seq_below(record.seq, request.begin):
                 continue
-            if request.end != 0 and record.seq > request.end:
+            if request.end != 0 and fixmsg.seq_below(request.end, record.seq):
                 break
             if not self.ring.intact(record.start):
                 return REASON_OVERWRITTEN, next_unsent
@@ -328,12 +328,12 @@ class SliceModel:
                 failure = yield from self.send_gap_fill(run)
                 if failure is not None:
                     return failure, next_unsent
-                next_unsent = self.index.read(run[-1]).seq + 1
+                next_unsent = (self.index.read(run[-1]).seq + 1) % fixmsg.SEQ_MODULUS
                 run = []
             failure = yield from self.send_resend(entry_number)
             if failure is not None:
                 return failure, next_unsent
-            next_unsent = record.seq + 1
+            next_unsent = (record.seq + 1) % fixmsg.SEQ_MODULUS
         if run:
             failure = yield from self.send_gap_fill(run)
             if failure is not None:

@@ -108,6 +108,56 @@ class ReplayRangeTest(unittest.TestCase):
         self.assertEqual(fixmsg.read_decimal(data, 12, 4), fixmsg.body_length(len(data)))
 
 
+class WrapTest(unittest.TestCase):
+
+    def wrapped(self, start):
+        model = support.new_model(sessions=(0, 1), outbound_start=start)
+        for _ in range(15):
+            support.send(model, 0, support.sized(100))
+        model.run()
+        return model
+
+    def test_sending_order(self):
+        self.assertTrue(fixmsg.seq_below(999_999_992, 5))
+        self.assertTrue(fixmsg.seq_below(999_999_999, 0))
+        self.assertFalse(fixmsg.seq_below(5, 999_999_992))
+        self.assertFalse(fixmsg.seq_below(7, 7))
+        self.assertTrue(fixmsg.seq_below(0, 499_999_999))
+        self.assertFalse(fixmsg.seq_below(0, 500_000_000))
+
+    def test_range_across_wrap(self):
+        model = self.wrapped(999_999_990)
+        support.receive(model, 0, support.resend_request(1, 999_999_998, 0))
+        model.run()
+        self.assertEqual([support.seq_of(data) for _, data in replayed(model)],
+                         [999_999_998, 999_999_999, 0, 1, 2, 3, 4])
+        self.assertEqual(support.referrals(model), [])
+
+    def test_end_across_wrap(self):
+        model = self.wrapped(999_999_990)
+        support.receive(model, 0, support.resend_request(1, 999_999_995, 2))
+        model.run()
+        self.assertEqual([support.seq_of(data) for _, data in replayed(model)],
+                         [999_999_995, 999_999_996, 999_999_997, 999_999_998, 999_999_999, 0, 1, 2])
+
+    def test_below_oldest_across_wrap(self):
+        # 66 messages of 1,024 bytes of session 1 push all 15 of session 0 out of the ring
+        for start, begin, kept in ((999_999_990, 999_999_992, 5), (500, 502, 515)):
+            with self.subTest(start=start):
+                model = self.wrapped(start)
+                for _ in range(66):
+                    support.send(model, 1, support.sized(1024))
+                for _ in range(5):
+                    support.send(model, 0, support.sized(100))
+                model.run()
+                self.assertEqual(model.slices[0].index.read(model.slices[0].oldest_entry(0)).seq, kept)
+                support.receive(model, 0, support.resend_request(1, begin, 0))
+                model.run()
+                (_, data), = support.referrals(model)
+                self.assertEqual(support.referral_fields(data), (begin, 0, REASON_BELOW_RING))
+                self.assertEqual([user for user, _ in replayed(model) if user.resend], [])
+
+
 class ReferralTest(unittest.TestCase):
 
     def referral(self, model):

@@ -89,5 +89,21 @@ class VerifierTest(unittest.TestCase):
         self.assertEqual(len(model.slices[0].queue), 0)
 
 
+    def test_first_message_type_field(self):
+        model = support.new_model(inbound_start=1)
+        cases = [
+            (b"8=FIX.4.4|9=0000|35=8|34=1|35=2|7=1|16=0|10=000|", 0),
+            (b"8=FIX.4.4|9=0000|35=5079|35=2|7=1|16=0|10=000|", 0),
+            (b"8=FIX.4.4|9=0000|35=02|34=2|7=1|16=0|10=000|", 0),
+            (b"8=FIX.4.4|9=0000|35=02|35=2|7=1|16=0|10=000|", 0),
+            (b"8=FIX.4.4|9=0000|35=D|35=2|7=1|16=0|10=000|", 1),
+            (b"8=FIX.4.4|9=0000|35=2|35=8|7=1|16=0|10=000|", 1),
+        ]
+        for text, _ in cases:
+            support.receive(model, 0, support.soh(text))
+        self.assertEqual([user.resend_request for user in inbound_users(model)], [flag for _, flag in cases])
+        self.assertEqual(len(model.slices[0].queue), 2)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -66,6 +66,7 @@
       "tb/seq_tb_host_rx.sv",
       "tb/seq_tb_tcp_port.sv",
       "tb/seq_tb_ring.sv",
+      "tb/seq_tb_node_watch.sv",
       "tb/seq_tb.sv"
     ],
     "inc": [],
@@ -84,7 +85,10 @@
       "+test=resets +seed=9",
       "+test=protocol +seed=10",
       "+test=window +seed=11",
-      "+test=protocol +seed=12"
+      "+test=protocol +seed=12",
+      "+test=wrap +seed=13",
+      "+test=msg_type +seed=14",
+      "+test=snapshots +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

@@ -243,6 +243,53 @@ module seq_tb;
   );
 
   // ===========================================================================
+  // Ring node watches
+  // ===========================================================================
+
+  // Armed once the power-on reset has released the core domain
+  bit node_watch_armed;
+
+  seq_tb_node_watch #(.SLICE(0)) u_watch0 (
+    .core_clk     (core_clk),
+    .armed        (node_watch_armed),
+    .core_reset   (dut.u_slice0.u_ring_node.core_reset),
+    .request_core (dut.u_slice0.u_ring_node.request_core),
+    .acknowledge  (dut.u_slice0.u_ring_node.acknowledge_q),
+    .count        (dut.u_slice0.u_ring_node.count_q),
+    .snapshot     (dut.u_slice0.u_ring_node.snapshot_q)
+  );
+
+  seq_tb_node_watch #(.SLICE(1)) u_watch1 (
+    .core_clk     (core_clk),
+    .armed        (node_watch_armed),
+    .core_reset   (dut.u_slice1.u_ring_node.core_reset),
+    .request_core (dut.u_slice1.u_ring_node.request_core),
+    .acknowledge  (dut.u_slice1.u_ring_node.acknowledge_q),
+    .count        (dut.u_slice1.u_ring_node.count_q),
+    .snapshot     (dut.u_slice1.u_ring_node.snapshot_q)
+  );
+
+  seq_tb_node_watch #(.SLICE(2)) u_watch2 (
+    .core_clk     (core_clk),
+    .armed        (node_watch_armed),
+    .core_reset   (dut.u_slice2.u_ring_node.core_reset),
+    .request_core (dut.u_slice2.u_ring_node.request_core),
+    .acknowledge  (dut.u_slice2.u_ring_node.acknowledge_q),
+    .count        (dut.u_slice2.u_ring_node.count_q),
+    .snapshot     (dut.u_slice2.u_ring_node.snapshot_q)
+  );
+
+  seq_tb_node_watch #(.SLICE(3)) u_watch3 (
+    .core_clk     (core_clk),
+    .armed        (node_watch_armed),
+    .core_reset   (dut.u_slice3.u_ring_node.core_reset),
+    .request_core (dut.u_slice3.u_ring_node.request_core),
+    .acknowledge  (dut.u_slice3.u_ring_node.acknowledge_q),
+    .count        (dut.u_slice3.u_ring_node.count_q),
+    .snapshot     (dut.u_slice3.u_ring_node.snapshot_q)
+  );
+
+  // ===========================================================================
   // Port rules around resets
   // ===========================================================================
 
@@ -622,6 +669,15 @@ module seq_tb;
         model::ring_add(command, s + 1, registers[r], 1'b0, $urandom(), 1'b1, 32'(counts[r]),
                         $sformatf("slice %0d %s %s", s, names[r], when));
     end
+    ring_run(command);
+  endtask
+
+  // Every event counter of every slice, values not compared
+  task automatic read_counters();
+    ring_command command = new();
+    for (int s = 0; s < SLICES; s++)
+      for (int r = REG_MSG_STAMPED; r <= REG_RESENT; r++)
+        model::ring_add(command, s + 1, r, 1'b0, $urandom());
     ring_run(command);
   endtask
 
@@ -1922,6 +1978,268 @@ module seq_tb;
   endtask
 
   // ===========================================================================
+  // Run: wrap
+  // ===========================================================================
+
+  // Requests below the oldest message held, with and without the MsgSeqNum
+  // wrap. Session 0 sends 999,999,990 to 4 and session 2 sends 500 to 514,
+  // then 66 maximum-length messages of session 1 push both out of the ring
+  // before five more of each are sent.
+  task automatic below_ring_across_wrap(input int slice);
+    int wrapped = session_of(slice, 0);
+    int filler = session_of(slice, 1);
+    int plain = session_of(slice, 2);
+    counter_set(wrapped, 999999990, 1);
+    counter_set(plain, 500, 1);
+    for (int i = 0; i < 15; i++)
+      send_live(wrapped, 100);
+    for (int i = 0; i < 15; i++)
+      send_live(plain, 100);
+    for (int i = 0; i < 66; i++)
+      send_live(filler, 1024);
+    for (int i = 0; i < 5; i++) begin
+      send_live(wrapped, 100);
+      send_live(plain, 100);
+    end
+  endtask
+
+  task automatic below_ring_requests(input int slice);
+    int wrapped = session_of(slice, 0);
+    int plain = session_of(slice, 2);
+    model::expect_int(5, model::oldest_usable(wrapped).seq, $sformatf("slice %0d oldest message held across the wrap", slice));
+    model::expect_int(515, model::oldest_usable(plain).seq, $sformatf("slice %0d oldest message held", slice));
+    request_resend(wrapped, 999999992, 0, REASON_BELOW_RING, 999999991);
+    request_resend(plain, 502, 0, REASON_BELOW_RING, 501);
+  endtask
+
+  // Ranges across the wrap with every message still held: EndSeqNo 0, an
+  // EndSeqNo after the wrap, and an administrative run across it. The same
+  // ranges without the wrap go to session 5.
+  task automatic range_across_wrap(input int slice);
+    int session = session_of(slice, 3);
+    int admin = session_of(slice, 4);
+    int plain = session_of(slice, 5);
+    counter_set(session, 999999990, 1);
+    counter_set(admin, 999999997, 1);
+    counter_set(plain, 700, 1);
+    for (int i = 0; i < 15; i++) begin
+      send_live(session, 100);
+      send_live(plain, 100);
+    end
+    for (int i = 0; i < 6; i++)
+      send_live(admin, 100, i >= 1 && i <= 3);
+  endtask
+
+  task automatic range_requests(input int slice);
+    int session = session_of(slice, 3);
+    int admin = session_of(slice, 4);
+    int plain = session_of(slice, 5);
+    request_resend(session, 999999998, 0, 0, 4);
+    request_resend(plain, 708, 0, 0, 714);
+    request_resend(admin, 999999997, 0, 0, 2);
+  endtask
+
+  task automatic range_end_requests(input int slice);
+    int session = session_of(slice, 3);
+    int plain = session_of(slice, 5);
+    request_resend(session, 999999995, 2, 0, 2);
+    request_resend(plain, 705, 712, 0, 712);
+    request_checked(session, 999999999, 999999999);
+    request_checked(session, 0, 3);
+  endtask
+
+  task automatic test_wrap();
+    backpressure(0, 100, 100, 0);
+    for (int s = 0; s < SLICES; s++)
+      for (int l = 0; l < 6; l++)
+        setup_session(session_of(s, l), 1, 1);
+    wait_quiet();
+    read_identity();
+
+    for (int s = 0; s < SLICES; s++)
+      below_ring_across_wrap(s);
+    wait_quiet();
+    for (int s = 0; s < SLICES; s++)
+      below_ring_requests(s);
+    wait_quiet(4000);
+    for (int s = 0; s < SLICES; s++)
+      range_across_wrap(s);
+    wait_quiet();
+    for (int s = 0; s < SLICES; s++)
+      range_requests(s);
+    wait_quiet(4000);
+    for (int s = 0; s < SLICES; s++)
+      range_end_requests(s);
+    wait_quiet(4000);
+    check_counters("after the ranges across the wrap");
+  endtask
+
+  // ===========================================================================
+  // Run: msg_type
+  // ===========================================================================
+
+  // Inbound message as written, with '|' for SOH, BodyLength and CheckSum
+  // left as they are
+  task automatic send_text(input int session, input string text, input int expected_reason = REASON_ANY,
+                           input longint expected_last = -2);
+    tcp_item item = new();
+    item.session = session;
+    for (int i = 0; i < text.len(); i++)
+      item.data.push_back((text[i] == "|") ? SOH : byte'(text[i]));
+    item.user = '0;
+    item.user[7:0] = 8'(session);
+    item.user[18:8] = 11'(item.data.size());
+    item.expected_reason = expected_reason;
+    item.expected_last = expected_last;
+    tcp_rx_queue[session / 64].push_back(item);
+  endtask
+
+  // Only the first well-formed field 35 decides, and only the single digit
+  // 2 makes a ResendRequest. The first field 35 stands at every offset of
+  // the first two beats, with a later 35=2 in the same beat or the next.
+  task automatic first_type_fields(input int local_session);
+    string firsts[10] = '{"8", "5079", "02", "0", "123456789", "D", "2X", "", "1234567890", "2"};
+    int step = 0;
+    for (int f = 0; f < 10; f++)
+      for (int lead = 0; lead <= 36; lead += (lead == 0) ? 5 : 7)
+        for (int gap = 0; gap <= 40; gap += (gap == 0) ? 5 : 5) begin
+          int session = session_of(step % SLICES, local_session);
+          bit request = f >= 5;
+          seq_tb_pkg::byte_q_t body;
+          if (lead > 0)
+            append_field(body, {"58=", model::filler_text(lead - 4)});
+          append_field(body, {"35=", firsts[f]});
+          if (gap > 0)
+            append_field(body, {"58=", model::filler_text(gap - 4)});
+          append_field(body, "35=2");
+          append_field(body, "7=1");
+          append_field(body, "16=0");
+          append_field(body, $sformatf("34=%0d", exchange_seq[session]));
+          exchange_seq[session]++;
+          model::queue_inbound_body(session, body, request ? REASON_NO_MESSAGE : REASON_ANY, 0);
+          step++;
+        end
+  endtask
+
+  task automatic test_msg_type();
+    backpressure(0, 100, 100, 0);
+    for (int s = 0; s < SLICES; s++)
+      for (int l = 0; l < 3; l++)
+        setup_session(session_of(s, l), 1, 1);
+    wait_quiet();
+    read_identity();
+
+    // The messages as found, and requests whose first field 35 is 2
+    for (int s = 0; s < SLICES; s++) begin
+      int session = session_of(s, 0);
+      send_text(session, "8=FIX.4.4|9=0000|35=8|34=1|35=2|7=1|16=0|10=000|");
+      send_text(session, "8=FIX.4.4|9=0000|35=5079|35=2|7=1|16=0|10=000|");
+      send_text(session, "8=FIX.4.4|9=0000|35=02|34=2|7=1|16=0|10=000|");
+      send_text(session, "8=FIX.4.4|9=0000|35=2|34=3|35=8|7=1|16=0|10=000|", REASON_NO_MESSAGE, 0);
+      send_text(session, "8=FIX.4.4|9=0000|35=D|35=2|34=4|7=1|16=0|10=000|", REASON_NO_MESSAGE, 0);
+    end
+    wait_quiet();
+    check_counters("after the messages as found");
+
+    first_type_fields(1);
+    wait_quiet();
+    check_counters("after the first field 35 offsets");
+  endtask
+
+  // ===========================================================================
+  // Run: snapshots
+  // ===========================================================================
+
+  bit snapshot_traffic;
+
+  // Inbound messages on every port back to back, some with gaps or
+  // requests, and outbound messages now and then, while snapshot_traffic
+  // is set
+  task automatic steady_traffic();
+    while (snapshot_traffic) begin
+      for (int s = 0; s < SLICES; s++)
+        if (tcp_rx_queue[s].size() < 4 && !core_flush) begin
+          int session = session_of(s, $urandom_range(3, 0));
+          int pick = $urandom_range(49, 0);
+          if (pick == 0)
+            request_resend(session_of(s, 4), 1, 0, REASON_NO_MESSAGE, 0);
+          else
+            send_inbound(session, (pick == 1) ? 2 : 0, (pick == 2) ? FORM_NONE : FORM_PADDED);
+        end
+      if (host_queue.size() < 2 && !core_flush && $urandom_range(3, 0) == 0)
+        send_live(session_of($urandom_range(SLICES - 1, 0), $urandom_range(3, 0)), 70);
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic ring_reset_reads(input bit with_core, input int focus);
+    ring_command command = new();
+    command.stream = 48;
+    command.stream_focus = focus;
+    fork
+      if (with_core)
+        core_reset_pulse(CORE_RESET_MIN);
+      begin
+        if (with_core)
+          repeat (3 * focus) @(posedge ring_clk);
+        ring_reset_pulse(RING_RESET_MIN);
+      end
+      begin
+        while (!ring_in_reset)
+          @(posedge ring_clk);
+        repeat (2) @(posedge ring_clk);
+        ring_run(command);
+      end
+    join
+  endtask
+
+  task automatic test_snapshots();
+    backpressure(0, 100, 100, 0);
+    for (int s = 0; s < SLICES; s++)
+      for (int l = 0; l < 5; l++)
+        setup_session(session_of(s, l), 1, 1);
+    wait_quiet();
+    read_identity();
+    snapshot_traffic = 1'b1;
+    fork
+      steady_traffic();
+    join_none
+
+    // Ring reset alone, then both resets together, the ring reset starting
+    // 0 to 9 ring cycles after the core reset
+    for (int round = 0; round < 2 * SLICES; round++) begin
+      repeat ($urandom_range(600, 300)) @(posedge core_clk);
+      ring_reset_reads(1'b0, round % SLICES);
+    end
+    for (int round = 0; round < SLICES; round++) begin
+      repeat ($urandom_range(600, 300)) @(posedge core_clk);
+      ring_reset_reads(1'b1, round);
+      wait_host_ready();
+    end
+
+    // Core resets in mid-traffic with counter reads going on
+    for (int round = 0; round < 6; round++) begin
+      repeat ($urandom_range(400, 150)) @(posedge core_clk);
+      fork
+        core_reset_pulse(CORE_RESET_MIN);
+        begin
+          repeat ($urandom_range(3, 0)) @(posedge ring_clk);
+          read_counters();
+        end
+      join
+      wait_host_ready();
+    end
+    snapshot_traffic = 1'b0;
+    wait_quiet(30000);
+    for (int s = 0; s < SLICES; s++)
+      for (int l = 0; l < 5; l++)
+        if (!out_known[session_of(s, l)] || !in_known[session_of(s, l)])
+          counter_set(session_of(s, l), 1, exchange_seq[session_of(s, l)]);
+    wait_quiet();
+    check_counters("after the snapshot reads");
+  endtask
+
+  // ===========================================================================
   // Run selection and watchdog
   // ===========================================================================
 
@@ -1968,6 +2286,7 @@ module seq_tb;
       end
     end
     power_on_reset(CORE_RESET_MIN, RING_RESET_MIN);
+    node_watch_armed = 1'b1;
     if (test_name == "resets") begin
       ring_command command;
       command = new();
@@ -1985,6 +2304,9 @@ module seq_tb;
       "resets":        test_resets();
       "protocol":      test_protocol();
       "window":        test_window();
+      "wrap":          test_wrap();
+      "msg_type":      test_msg_type();
+      "snapshots":     test_snapshots();
       default:         model::fail($sformatf("unknown run %s", test_name));
     endcase
     wait_quiet();

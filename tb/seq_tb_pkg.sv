@@ -101,6 +101,8 @@ package seq_tb_pkg;
 
   class ring_command;
     bit          probe;
+    int          stream;
+    int          stream_focus;
     logic [47:0] flits[$];
     logic [31:0] expected[$];
     bit          check[$];
@@ -257,6 +259,16 @@ package seq_tb_pkg;
   longint count_gap_fills[SLICES];
   longint count_resent[SLICES];
 
+  // Event counters inside each node, each value with the time it first held
+  localparam int  COUNTERS         = 7;
+  localparam real COUNT_KEEP_NS    = 4000.0;
+  real            count_times[SLICES * COUNTERS][$];
+  longint         count_values[SLICES * COUNTERS][$];
+
+  // Time of each ring edge, by the edge number that ring_cycle gives
+  localparam int  RING_TIMES = 1024;
+  real            ring_edge_time[RING_TIMES];
+
   // Figures
   longint live_latency_max;
   longint live_latency_count;
@@ -357,6 +369,21 @@ package seq_tb_pkg;
 
     static function longint seq_next(longint value);
       return (value + 1) % SEQ_MODULUS;
+    endfunction
+
+    static function longint seq_previous(longint value);
+      return ((value - 1) % SEQ_MODULUS + SEQ_MODULUS) % SEQ_MODULUS;
+    endfunction
+
+    static function bit seq_same(longint value, longint other);
+      return ((value - other) % SEQ_MODULUS + SEQ_MODULUS) % SEQ_MODULUS == 0;
+    endfunction
+
+    // Sending order across the wrap: value is below other when it precedes
+    // it by less than half the modulus
+    static function bit seq_below(longint value, longint other);
+      longint distance = ((other - value) % SEQ_MODULUS + SEQ_MODULUS) % SEQ_MODULUS;
+      return distance > 0 && distance < SEQ_MODULUS / 2;
     endfunction
 
     // ===========================================================================
@@ -1179,9 +1206,10 @@ package seq_tb_pkg;
     // A request whose range held no message sent before it arrived may end
     // with nothing on the wire: the engine serves no entry and refers nothing
     static function bit may_end_silently(resend_request request);
-      return !request.started && !request.referred && request.sent_last < request.begin_seq
+      return !request.started && !request.referred
+             && (request.sent_last < 0 || seq_below(request.sent_last, request.begin_seq))
              && (request.expected_reason == REASON_ANY
-                 || request.expected_reason == 0 && request.expected_last < request.begin_seq);
+                 || request.expected_reason == 0 && seq_below(request.expected_last, request.begin_seq));
     endfunction
 
     static function int silent_candidates();
@@ -1215,26 +1243,26 @@ package seq_tb_pkg;
     static function void request_progress(resend_request request);
       if (request.referred && request.next_seq == request.referral_begin)
         request.complete = 1'b1;
-      if (request.started && !request.referred && request.next_seq > request.last_seq
-          && request.last_seq >= 0)
+      if (request.started && !request.referred && request.last_seq >= 0
+          && seq_below(request.last_seq, request.next_seq))
         request.complete = 1'b1;
       if (request.complete) begin
         string what = $sformatf("session %0d request %0d..%0d", request.session, request.begin_seq,
                                 request.end_seq);
         if (request.expected_reason == REASON_FREE) begin
-          if (request.reason == 0 && request.next_seq - 1 != request.expected_last)
-            fail($sformatf("%s replayed up to %0d, expected up to %0d", what, request.next_seq - 1,
+          if (request.reason == 0 && !seq_same(request.next_seq - 1, request.expected_last))
+            fail($sformatf("%s replayed up to %0d, expected up to %0d", what, seq_previous(request.next_seq),
                            request.expected_last));
           else if (request.reason != 0 && !(request.reason == REASON_OVERWRITTEN
-                                            && request.referral_begin >= request.free_from))
+                                            && !seq_below(request.referral_begin, request.free_from)))
             fail($sformatf("%s referred from %0d with reason %0d, but only a reason 3 referral from %0d on is allowed",
                            what, request.referral_begin, request.reason, request.free_from));
         end else if (request.expected_reason >= 0) begin
           if (request.reason != request.expected_reason)
             fail($sformatf("%s closed with reason %0d, expected %0d", what, request.reason,
                            request.expected_reason));
-          else if (request.next_seq - 1 != request.expected_last)
-            fail($sformatf("%s replayed up to %0d, expected up to %0d", what, request.next_seq - 1,
+          else if (!seq_same(request.next_seq - 1, request.expected_last))
+            fail($sformatf("%s replayed up to %0d, expected up to %0d", what, seq_previous(request.next_seq),
                            request.expected_last));
         end
         void'(requests[request.session].pop_front());
@@ -1269,7 +1297,8 @@ package seq_tb_pkg;
       if (!request.started) begin
         request.started = 1'b1;
         request.next_seq = request.begin_seq;
-        request.last_seq = (request.end_seq == 0 || request.end_seq > last_first_sent[session])
+        request.last_seq = (request.end_seq == 0 || last_first_sent[session] < 0
+                            || seq_below(last_first_sent[session], request.end_seq))
                          ? last_first_sent[session] : request.end_seq;
       end
       if (request.wire_closed)
@@ -1278,9 +1307,9 @@ package seq_tb_pkg;
         fail($sformatf("%s out of order, expected seq %0d", what, request.next_seq));
         request.next_seq = seq;
       end
-      if (request.referred && seq >= request.referral_begin)
+      if (request.referred && !seq_below(seq, request.referral_begin))
         fail($sformatf("%s inside the range referred from %0d", what, request.referral_begin));
-      if (seq > request.last_seq)
+      if (request.last_seq < 0 || seq_below(request.last_seq, seq))
         fail($sformatf("%s beyond the last message sent (%0d)", what, request.last_seq));
 
       entry = find_entry(session, seq);
@@ -1318,7 +1347,8 @@ package seq_tb_pkg;
         new_seq = (data.size() >= length + 84 + 9) ? read_digits(data, length + 84, 9) : 0;
         if (!entry.admin)
           fail($sformatf("%s replaces application message %0d", what, seq));
-        for (longint s = seq; s < new_seq && s <= request.last_seq; s++) begin
+        for (longint s = seq, n = 0; seq_below(s, new_seq) && !seq_below(request.last_seq, s) && n < INDEX_DEPTH;
+             s = seq_next(s), n++) begin
           next = find_entry(session, s);
           if (next == null || !next.admin) begin
             fail($sformatf("%s NewSeqNo %0d covers application or unknown message %0d", what, new_seq, s));
@@ -1358,27 +1388,31 @@ package seq_tb_pkg;
     // First well-formed field of a tag in bytes 0 to 127: SOH, tag, '=', one to
     // nine digits and SOH. Returns -1 when there is none.
     static function longint tag_value(byte_q_t data, string tag);
+      string text = tag_text(data, tag);
+      return (text.len() == 0) ? -1 : longint'(text.atoi());
+    endfunction
+
+    // Digits of that field, empty when there is none
+    static function string tag_text(byte_q_t data, string tag);
       int limit = (data.size() < 128) ? data.size() : 128;
       for (int i = 0; i + tag.len() + 3 < limit; i++) begin
         bit match = (data[i] == SOH);
         int at;
-        int digits = 0;
-        longint value = 0;
+        string text = "";
         for (int k = 0; k < tag.len() && match; k++)
           if (data[i + 1 + k] != byte'(tag[k]))
             match = 1'b0;
         if (match && data[i + 1 + tag.len()] == "=") begin
           at = i + 2 + tag.len();
-          while (at < limit && data[at] >= "0" && data[at] <= "9" && digits < 10) begin
-            value = value * 10 + data[at] - 48;
+          while (at < limit && data[at] >= "0" && data[at] <= "9" && text.len() < 10) begin
+            text = {text, $sformatf("%c", data[at])};
             at++;
-            digits++;
           end
-          if (digits >= 1 && digits <= 9 && at < limit && data[at] == SOH)
-            return value;
+          if (text.len() >= 1 && text.len() <= 9 && at < limit && data[at] == SOH)
+            return text;
         end
       end
-      return -1;
+      return "";
     endfunction
 
     static function inbound_expect inbound_sent(int slice, tcp_item item, ref bit is_request,
@@ -1419,7 +1453,7 @@ package seq_tb_pkg;
       // ResendRequest decode
       begin_seq = tag_value(item.data, "7");
       end_seq = tag_value(item.data, "16");
-      is_request = (tag_value(item.data, "35") == 2) && begin_seq >= 0 && end_seq >= 0;
+      is_request = (tag_text(item.data, "35") == "2") && begin_seq >= 0 && end_seq >= 0;
       expected.resend_request = is_request;
       count_verified[slice]++;
       if (expected.status > STATUS_EXPECTED)
@@ -1485,7 +1519,7 @@ package seq_tb_pkg;
           if (begin_seq != request.begin_seq)
             note($sformatf("%s arrived ahead of its replayed part", what));
         end
-        if (begin_seq < request.next_seq)
+        if (seq_below(begin_seq, request.next_seq))
           fail($sformatf("%s begins inside the replayed part (next %0d)", what, request.next_seq));
       end
       request_progress(request);
@@ -1602,21 +1636,22 @@ package seq_tb_pkg;
       live_entry oldest = oldest_usable(session);
       longint last = last_first_sent[session];
       longint free_from = -1;
-      if (end_seq != 0 && end_seq < last)
+      if (end_seq != 0 && last >= 0 && seq_below(end_seq, last))
         last = end_seq;
       if (oldest == null) begin
         queue_request(session, begin_seq, end_seq, REASON_NO_MESSAGE, begin_seq - 1);
         return;
       end
-      if (begin_seq < oldest.seq) begin
+      if (seq_below(begin_seq, oldest.seq)) begin
         queue_request(session, begin_seq, end_seq, REASON_BELOW_RING, begin_seq - 1);
         return;
       end
-      if (begin_seq > last) begin
+      if (seq_below(last, begin_seq)) begin
         queue_request(session, begin_seq, end_seq, 0, begin_seq - 1);
         return;
       end
-      for (longint seq = begin_seq; seq <= last && free_from < 0; seq++) begin
+      for (longint seq = begin_seq, n = 0; !seq_below(last, seq) && free_from < 0 && n < INDEX_DEPTH;
+           seq = seq_next(seq), n++) begin
         live_entry entry = find_entry(session, seq);
         if (entry != null && write_position(slice) - entry.start > GRANT_LIMIT)
           free_from = seq;
@@ -1654,6 +1689,31 @@ package seq_tb_pkg;
       command.check.push_back(check);
       command.expected.push_back(expected);
       command.what.push_back(what);
+    endfunction
+
+    // ===========================================================================
+    // Counter snapshots
+    // ===========================================================================
+
+    static function void count_changed(int slice, int counter, longint value, real at);
+      int slot = slice * COUNTERS + counter;
+      count_times[slot].push_back(at);
+      count_values[slot].push_back(value);
+      while (count_times[slot].size() > 2 && count_times[slot][1] < at - COUNT_KEEP_NS) begin
+        void'(count_times[slot].pop_front());
+        void'(count_values[slot].pop_front());
+      end
+    endfunction
+
+    // Whether the counter held the value at some time from from_time to to_time
+    static function bit count_held(int slice, int counter, longint value, real from_time, real to_time);
+      int slot = slice * COUNTERS + counter;
+      int last = count_times[slot].size() - 1;
+      for (int i = 0; i <= last; i++)
+        if (count_values[slot][i] == value && count_times[slot][i] <= to_time
+            && (i == last || count_times[slot][i + 1] > from_time))
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     // ===========================================================================

@@ -30,8 +30,10 @@ module seq_tb_ring
     in_data  = '0;
   end
 
-  always @(posedge clk)
+  always @(posedge clk) begin
+    ring_edge_time[int'(ring_cycle % RING_TIMES)] = $realtime;
     ring_cycle <= ring_cycle + 1;
+  end
 
   // Collect every returned flit once a ring reset has acted
   always @(posedge clk) begin
@@ -54,6 +56,7 @@ module seq_tb_ring
   logic [47:0] send_queue[$];
   longint      taken_edges[$];
   int          probe_left;
+  bit          stream_on;
 
   always @(posedge clk) begin
     if (in_valid)
@@ -65,6 +68,9 @@ module seq_tb_ring
       in_valid <= 1'b1;
       in_data  <= {5'b00000, 3'd5, 8'hEE, 32'(ring_cycle + 1)};
       probe_left--;
+    end else if (stream_on && ring_cycle >= ring_assert_edge + STOP_EDGES) begin
+      in_valid <= 1'b1;
+      in_data  <= stream_flit(ring_cycle + 1);
     end else begin
       in_valid <= 1'b0;
       in_data  <= {$urandom(), 16'($urandom())};
@@ -161,6 +167,96 @@ module seq_tb_ring
       model::fail($sformatf("ring probe returned %0d flits, expected %0d", returned.size(), last - first + 1));
   endtask
 
+  // ===========================================================================
+  // Counter reads on every edge
+  // ===========================================================================
+
+  // Counter of each read, MSG_VERIFIED every other edge group, since it
+  // rises fastest under inbound traffic
+  localparam int STREAM_PATTERN = 12;
+  localparam int STREAM_COUNTER[STREAM_PATTERN] = '{1, 2, 1, 0, 1, 3, 1, 4, 1, 5, 1, 6};
+  localparam int STREAM_LATE_EDGES = 12;
+  localparam real SNAPSHOT_AGE_NS = 16 * 8.0;
+
+  // The read follows from the edge that takes the flit, so each returned
+  // flit names its read. The first four edges after the ring reset read
+  // MSG_VERIFIED of one slice, the focus, then edge k reads slice k mod 4.
+  int stream_focus;
+
+  function automatic int stream_slice(longint edge_index);
+    if (edge_index < ring_release_edge + FIRST_FLIT + 4)
+      return stream_focus;
+    return int'(edge_index % SLICES);
+  endfunction
+
+  function automatic int stream_counter(longint edge_index);
+    if (edge_index < ring_release_edge + FIRST_FLIT + 4)
+      return 1;
+    return STREAM_COUNTER[int'(edge_index / SLICES % STREAM_PATTERN)];
+  endfunction
+
+  function automatic logic [47:0] stream_flit(longint edge_index);
+    return {5'b00000, 3'(stream_slice(edge_index) + 1), 8'(8'h04 + stream_counter(edge_index)), 32'($urandom())};
+  endfunction
+
+  // Each read returns a value that its counter held within the 16 ring
+  // cycles before the node served it, or 0 until the slice's first other
+  // value since the stream began
+  task automatic counter_stream(input int count, input int focus);
+    bit     seen_value[SLICES];
+    longint first_edge[SLICES];
+    int     misses = 0;
+    returned.delete();
+    returned_edge.delete();
+    expecting = 1'b1;
+    stream_focus = focus;
+    stream_on = 1'b1;
+    while (returned.size() < count && ring_cycle < ring_assert_edge + 200)
+      @(posedge clk);
+    stream_on = 1'b0;
+    repeat (STREAM_LATE_EDGES) @(posedge clk);
+    expecting = 1'b0;
+    if (returned.size() < count)
+      model::fail($sformatf("counter reads after the ring reset: %0d returned, expected at least %0d", returned.size(),
+                            count));
+    foreach (first_edge[s])
+      first_edge[s] = -1;
+
+    foreach (returned[i]) begin
+      longint taken = returned_edge[i] - RING_LATENCY;
+      int     slice = stream_slice(taken);
+      int     counter = stream_counter(taken);
+      longint served = taken + 2 + slice;
+      real    served_time = ring_edge_time[int'(served % RING_TIMES)];
+      longint value = longint'(returned[i][31:0]);
+      checks++;
+      model::note($sformatf("counter read slice %0d register 0x%02x value %0d served at ring edge R+%0d", slice,
+                            8'h04 + counter, value, served - ring_release_edge));
+      if (returned[i][47:32] != {5'b00010, 3'd0, 8'(8'h04 + counter)}) begin
+        model::fail($sformatf("counter read taken at ring edge %0d returned flit 0x%012x", taken, returned[i]));
+        continue;
+      end
+      if (value == 0 && !seen_value[slice])
+        continue;
+      if (!seen_value[slice]) begin
+        seen_value[slice] = 1'b1;
+        first_edge[slice] = served;
+      end
+      if (!model::count_held(slice, counter, value, served_time - SNAPSHOT_AGE_NS, served_time)) begin
+        misses++;
+        if (misses <= 6)
+          model::fail($sformatf("slice %0d counter 0x%02x read %0d at ring edge R+%0d, a value it did not hold within 16 ring cycles",
+                                slice, 8'h04 + counter, value, served - ring_release_edge));
+        else
+          errors++;
+      end
+    end
+    foreach (first_edge[s])
+      if (first_edge[s] >= 0)
+        $display("seq_tb: slice %0d first counter read other than 0 served at ring edge R+%0d", s,
+                 first_edge[s] - ring_release_edge);
+  endtask
+
   // Serve queued commands one at a time
   initial begin
     ring_command command;
@@ -170,6 +266,8 @@ module seq_tb_ring
       command = ring_queue.pop_front();
       if (command.probe)
         probe();
+      else if (command.stream > 0)
+        counter_stream(command.stream, command.stream_focus);
       else
         serve(command);
       command.done = 1'b1;

@@ -59,7 +59,6 @@ module seq_tb_node_watch
     acknowledge_before = acknowledge;
     core_reset_before = core_reset;
     requested_before = request_core === 1'b1 && acknowledge === 1'b0 || request_core === 1'b0 && acknowledge === 1'b1;
-    requested_before = requested_before && core_reset === 1'b0;
     watching = armed;
   end
 

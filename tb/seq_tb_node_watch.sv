@@ -28,6 +28,7 @@ module seq_tb_node_watch
   logic                      acknowledge_before;
   logic                      core_reset_before;
   bit                        watching;
+  bit                        counting;
   int                        violations;
 
   always @(posedge core_clk)
@@ -38,9 +39,10 @@ module seq_tb_node_watch
   // judged by the handshake as it stood before that edge.
   always @(negedge core_clk) begin
     for (int c = 0; c < COUNTERS; c++)
-      if (count[c] !== count_before[c])
+      if (!counting || count[c] !== count_before[c])
         model::count_changed(SLICE, c, longint'(count[c]), last_rise);
     count_before = count;
+    counting = 1'b1;
 
     // Snapshot changes only at a capture that the ring side requested
     if (watching && snapshot !== snapshot_before) begin

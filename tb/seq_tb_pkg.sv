@@ -260,10 +260,11 @@ package seq_tb_pkg;
   longint count_resent[SLICES];
 
   // Event counters inside each node, each value with the time it first held
-  localparam int  COUNTERS         = 7;
-  localparam real COUNT_KEEP_NS    = 4000.0;
-  real            count_times[SLICES * COUNTERS][$];
-  longint         count_values[SLICES * COUNTERS][$];
+  localparam int  COUNTERS      = 7;
+  localparam int  COUNT_HISTORY = 1024;
+  real            count_times[SLICES * COUNTERS][COUNT_HISTORY];
+  longint         count_values[SLICES * COUNTERS][COUNT_HISTORY];
+  int             count_kept[SLICES * COUNTERS];
 
   // Time of each ring edge, by the edge number that ring_cycle gives
   localparam int  RING_TIMES = 1024;
@@ -1695,25 +1696,38 @@ package seq_tb_pkg;
     // Counter snapshots
     // ===========================================================================
 
+    // Kept in a circular record, newest at count_kept - 1
     static function void count_changed(int slice, int counter, longint value, real at);
       int slot = slice * COUNTERS + counter;
-      count_times[slot].push_back(at);
-      count_values[slot].push_back(value);
-      while (count_times[slot].size() > 2 && count_times[slot][1] < at - COUNT_KEEP_NS) begin
-        void'(count_times[slot].pop_front());
-        void'(count_values[slot].pop_front());
-      end
+      count_times[slot][count_kept[slot] % COUNT_HISTORY] = at;
+      count_values[slot][count_kept[slot] % COUNT_HISTORY] = value;
+      count_kept[slot]++;
     endfunction
 
     // Whether the counter held the value at some time from from_time to to_time
     static function bit count_held(int slice, int counter, longint value, real from_time, real to_time);
       int slot = slice * COUNTERS + counter;
-      int last = count_times[slot].size() - 1;
-      for (int i = 0; i <= last; i++)
-        if (count_values[slot][i] == value && count_times[slot][i] <= to_time
-            && (i == last || count_times[slot][i + 1] > from_time))
+      int first = (count_kept[slot] > COUNT_HISTORY) ? count_kept[slot] - COUNT_HISTORY : 0;
+      for (int i = first; i < count_kept[slot]; i++) begin
+        int at = i % COUNT_HISTORY;
+        if (count_values[slot][at] == value && count_times[slot][at] <= to_time
+            && (i + 1 == count_kept[slot] || count_times[slot][(i + 1) % COUNT_HISTORY] > from_time))
           return 1'b1;
+      end
       return 1'b0;
+    endfunction
+
+    // History of a counter around a time, for a mismatch message
+    static function string count_story(int slice, int counter, real at);
+      int slot = slice * COUNTERS + counter;
+      string text = $sformatf("%0d changes", count_kept[slot]);
+      int first = (count_kept[slot] > COUNT_HISTORY) ? count_kept[slot] - COUNT_HISTORY : 0;
+      for (int i = first; i < count_kept[slot]; i++)
+        if (count_times[slot][i % COUNT_HISTORY] <= at
+            && (i + 1 == count_kept[slot] || count_times[slot][(i + 1) % COUNT_HISTORY] > at))
+          text = $sformatf("%s, %0d from %0.3f ns", text, count_values[slot][i % COUNT_HISTORY],
+                           count_times[slot][i % COUNT_HISTORY]);
+      return text;
     endfunction
 
     // ===========================================================================

@@ -245,8 +245,9 @@ module seq_tb_ring
       if (!model::count_held(slice, counter, value, served_time - SNAPSHOT_AGE_NS, served_time)) begin
         misses++;
         if (misses <= 6)
-          model::fail($sformatf("slice %0d counter 0x%02x read %0d at ring edge R+%0d, a value it did not hold within 16 ring cycles",
-                                slice, 8'h04 + counter, value, served - ring_release_edge));
+          model::fail($sformatf("slice %0d counter 0x%02x read %0d at ring edge R+%0d (%0.3f ns), a value it did not hold within 16 ring cycles (%s)",
+                                slice, 8'h04 + counter, value, served - ring_release_edge, served_time,
+                                model::count_story(slice, counter, served_time)));
         else
           errors++;
       end

@@ -246,48 +246,60 @@ module seq_tb;
   // Ring node watches
   // ===========================================================================
 
-  // Armed once the power-on reset has released the core domain
-  bit node_watch_armed;
-
-  seq_tb_node_watch #(.SLICE(0)) u_watch0 (
+  // One watch in every ring node of the RTL, armed once the power-on reset
+  // has released the core domain. A netlist has no such module, so the bind
+  // places nothing there.
+  bind seq_ring_node seq_tb_node_watch u_node_watch (
     .core_clk     (core_clk),
-    .armed        (node_watch_armed),
-    .core_reset   (dut.u_slice0.u_ring_node.core_reset),
-    .request_core (dut.u_slice0.u_ring_node.request_core),
-    .acknowledge  (dut.u_slice0.u_ring_node.acknowledge_q),
-    .count        (dut.u_slice0.u_ring_node.count_q),
-    .snapshot     (dut.u_slice0.u_ring_node.snapshot_q)
+    .core_reset   (core_reset),
+    .request_core (request_core),
+    .acknowledge  (acknowledge_q),
+    .count        (count_q),
+    .snapshot     (snapshot_q)
   );
 
-  seq_tb_node_watch #(.SLICE(1)) u_watch1 (
-    .core_clk     (core_clk),
-    .armed        (node_watch_armed),
-    .core_reset   (dut.u_slice1.u_ring_node.core_reset),
-    .request_core (dut.u_slice1.u_ring_node.request_core),
-    .acknowledge  (dut.u_slice1.u_ring_node.acknowledge_q),
-    .count        (dut.u_slice1.u_ring_node.count_q),
-    .snapshot     (dut.u_slice1.u_ring_node.snapshot_q)
-  );
+  // ===========================================================================
+  // Counted events at the ports
+  // ===========================================================================
 
-  seq_tb_node_watch #(.SLICE(2)) u_watch2 (
-    .core_clk     (core_clk),
-    .armed        (node_watch_armed),
-    .core_reset   (dut.u_slice2.u_ring_node.core_reset),
-    .request_core (dut.u_slice2.u_ring_node.request_core),
-    .acknowledge  (dut.u_slice2.u_ring_node.acknowledge_q),
-    .count        (dut.u_slice2.u_ring_node.count_q),
-    .snapshot     (dut.u_slice2.u_ring_node.snapshot_q)
-  );
+  // Each counter's events as they leave on host_rx_ and tcpN_tx_, in the
+  // order of the slice registers 0x04 to 0x0A
+  localparam int SEEN_STAMPED  = 0;
+  localparam int SEEN_VERIFIED = 1;
+  localparam int SEEN_ERRORS   = 2;
+  localparam int SEEN_REQUESTS = 3;
+  localparam int SEEN_REFERRED = 4;
+  localparam int SEEN_GAP_FILL = 5;
+  localparam int SEEN_RESENT   = 6;
 
-  seq_tb_node_watch #(.SLICE(3)) u_watch3 (
-    .core_clk     (core_clk),
-    .armed        (node_watch_armed),
-    .core_reset   (dut.u_slice3.u_ring_node.core_reset),
-    .request_core (dut.u_slice3.u_ring_node.request_core),
-    .acknowledge  (dut.u_slice3.u_ring_node.acknowledge_q),
-    .count        (dut.u_slice3.u_ring_node.count_q),
-    .snapshot     (dut.u_slice3.u_ring_node.snapshot_q)
-  );
+  bit host_rx_inside;
+  bit tcp_tx_inside[SLICES];
+
+  always @(posedge core_clk) begin
+    if (host_rx_tvalid === 1'b1 && host_rx_tready === 1'b1) begin
+      if (!host_rx_inside) begin
+        automatic int slice = int'(host_rx_tuser[7:6]);
+        if (host_rx_tuser[20:19] == 2'd0) begin
+          model::seen_event(slice, SEEN_VERIFIED);
+          if (host_rx_tuser[22:21] != 2'd0)
+            model::seen_event(slice, SEEN_ERRORS);
+          if (host_rx_tuser[23])
+            model::seen_event(slice, SEEN_REQUESTS);
+        end else if (host_rx_tuser[20:19] == 2'd1)
+          model::seen_event(slice, SEEN_REFERRED);
+      end
+      host_rx_inside = !host_rx_tlast;
+    end
+    for (int s = 0; s < SLICES; s++)
+      if (tx_tvalid[s] === 1'b1 && tx_tready[s] === 1'b1) begin
+        if (!tcp_tx_inside[s])
+          model::seen_event(s, !tx_tuser[s][20] ? SEEN_STAMPED : tx_tuser[s][21] ? SEEN_GAP_FILL : SEEN_RESENT);
+        tcp_tx_inside[s] = !tx_tlast[s];
+      end
+  end
+
+  always @(posedge ring_clk)
+    model::seen_sample(ring_cycle);
 
   // ===========================================================================
   // Port rules around resets
@@ -384,6 +396,9 @@ module seq_tb;
     core_in_reset = 1'b0;
     while (cycle <= core_assert_edge + CORE_STOP_EDGES)
       @(posedge core_clk);
+    model::seen_clear();
+    host_rx_inside = 1'b0;
+    tcp_tx_inside = '{default: 1'b0};
     core_flush = 1'b0;
     core_timing_check = timed;
     model::flush_lost();
@@ -2160,7 +2175,7 @@ module seq_tb;
       for (int s = 0; s < SLICES; s++)
         if (tcp_rx_queue[s].size() < 4 && !core_flush) begin
           int session = session_of(s, $urandom_range(3, 0));
-          int pick = $urandom_range(49, 0);
+          int pick = $urandom_range(399, 0);
           if (pick == 0)
             request_resend(session_of(s, 4), 1, 0, REASON_NO_MESSAGE, 0);
           else
@@ -2172,7 +2187,7 @@ module seq_tb;
     end
   endtask
 
-  task automatic ring_reset_reads(input bit with_core, input int focus);
+  task automatic ring_reset_reads(input bit with_core, input int focus, input int ring_cycles = RING_RESET_MIN);
     ring_command command = new();
     command.stream = 48;
     command.stream_focus = focus;
@@ -2182,7 +2197,7 @@ module seq_tb;
       begin
         if (with_core)
           repeat (3 * focus) @(posedge ring_clk);
-        ring_reset_pulse(RING_RESET_MIN);
+        ring_reset_pulse(ring_cycles);
       end
       begin
         while (!ring_in_reset)
@@ -2205,11 +2220,14 @@ module seq_tb;
       steady_traffic();
     join_none
 
-    // Ring reset alone, then both resets together, the ring reset starting
-    // 0 to 9 ring cycles after the core reset
+    // Ring reset alone, at its minimum length and then held 24 to 64 ring
+    // cycles, so that a snapshot kept from the start of the reset is far
+    // older than 16 ring cycles at the first reads. Then both resets
+    // together, the ring reset starting 0 to 9 ring cycles after the core
+    // reset.
     for (int round = 0; round < 2 * SLICES; round++) begin
       repeat ($urandom_range(600, 300)) @(posedge core_clk);
-      ring_reset_reads(1'b0, round % SLICES);
+      ring_reset_reads(1'b0, round % SLICES, (round < SLICES) ? RING_RESET_MIN : $urandom_range(64, 24));
     end
     for (int round = 0; round < SLICES; round++) begin
       repeat ($urandom_range(600, 300)) @(posedge core_clk);
@@ -2246,6 +2264,7 @@ module seq_tb;
   string  test_name;
   int     seed;
   longint watchdog_cycles;
+
 
   task automatic finish_run();
     $display("seq_tb: %0d checks, %0d tcp_tx messages, %0d host_rx messages, %0d cycles", checks,

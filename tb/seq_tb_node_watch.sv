@@ -6,11 +6,8 @@
 
 module seq_tb_node_watch
   import seq_tb_pkg::*;
-#(
-  parameter int SLICE = 0
-) (
+(
   input  logic                      core_clk,
-  input  logic                      armed,
   input  logic                      core_reset,
   input  logic                      request_core,
   input  logic                      acknowledge,
@@ -19,6 +16,24 @@ module seq_tb_node_watch
 );
 
   localparam int VIOLATIONS_SHOWN = 4;
+
+  // Slice number from the instance path, which runs through u_sliceN
+  function automatic int slice_of_path(string path);
+    for (int i = 0; i + 8 <= path.len(); i++)
+      if (path.substr(i, i + 6) == "u_slice" && path[i + 7] >= "0" && path[i + 7] <= "3")
+        return path[i + 7] - "0";
+    return -1;
+  endfunction
+
+  int slice;
+
+  initial begin
+    slice = slice_of_path($sformatf("%m"));
+    if (slice < 0)
+      model::fail($sformatf("node watch %m sits in no slice"));
+    else
+      node_watched[slice] = 1'b1;
+  end
 
   real                       last_rise;
   logic [COUNTERS-1:0][31:0] count_before;
@@ -37,10 +52,10 @@ module seq_tb_node_watch
   // Sampled at the falling edge, once every register of the rising edge has
   // settled, so a change seen here happened at the last rising edge and is
   // judged by the handshake as it stood before that edge.
-  always @(negedge core_clk) begin
+  always @(negedge core_clk) if (slice >= 0) begin
     for (int c = 0; c < COUNTERS; c++)
       if (!counting || count[c] !== count_before[c])
-        model::count_changed(SLICE, c, longint'(count[c]), last_rise);
+        model::count_changed(slice, c, longint'(count[c]), last_rise);
     count_before = count;
     counting = 1'b1;
 
@@ -51,7 +66,7 @@ module seq_tb_node_watch
         violations++;
         if (violations <= VIOLATIONS_SHOWN)
           model::fail($sformatf("slice %0d snapshot_q changed at the core edge of %0.3f ns with no capture requested (request %b, acknowledge %b, core reset %b)",
-                                SLICE, last_rise, request_core_before, acknowledge_before, core_reset_before));
+                                slice, last_rise, request_core_before, acknowledge_before, core_reset_before));
         else
           errors++;
       end
@@ -61,11 +76,11 @@ module seq_tb_node_watch
     acknowledge_before = acknowledge;
     core_reset_before = core_reset;
     requested_before = request_core === 1'b1 && acknowledge === 1'b0 || request_core === 1'b0 && acknowledge === 1'b1;
-    watching = armed;
+    watching = node_watch_armed;
   end
 
   final
-    if (violations > 0)
-      $display("seq_tb: slice %0d snapshot_q changed %0d times with no capture requested", SLICE, violations);
+    if (violations > 0 && slice >= 0)
+      $display("seq_tb: slice %0d snapshot_q changed %0d times with no capture requested", slice, violations);
 
 endmodule

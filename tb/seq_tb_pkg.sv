@@ -270,6 +270,19 @@ package seq_tb_pkg;
   localparam int  RING_TIMES = 1024;
   real            ring_edge_time[RING_TIMES];
 
+  // Node watches, bound into every ring node of the RTL and absent from a
+  // netlist, so the exact counter history exists only where a watch is
+  bit             node_watch_armed;
+  bit             node_watched[SLICES];
+
+  // Counted events seen at the ports since the last core reset, with the
+  // lowest and highest count of each ring cycle, by ring edge number
+  longint         seen_count[SLICES * COUNTERS];
+  longint         seen_lowest[SLICES * COUNTERS];
+  longint         seen_highest[SLICES * COUNTERS];
+  longint         seen_low[RING_TIMES][SLICES * COUNTERS];
+  longint         seen_high[RING_TIMES][SLICES * COUNTERS];
+
   // Figures
   longint live_latency_max;
   longint live_latency_count;
@@ -1715,6 +1728,47 @@ package seq_tb_pkg;
           return 1'b1;
       end
       return 1'b0;
+    endfunction
+
+    // A counted event seen at a port, or the counts cleared once a core
+    // reset has stopped every port
+    static function void seen_event(int slice, int counter);
+      int slot = slice * COUNTERS + counter;
+      seen_count[slot]++;
+      if (seen_count[slot] > seen_highest[slot])
+        seen_highest[slot] = seen_count[slot];
+    endfunction
+
+    static function void seen_clear();
+      foreach (seen_count[slot]) begin
+        seen_count[slot] = 0;
+        seen_lowest[slot] = 0;
+      end
+    endfunction
+
+    static function void seen_sample(longint edge_index);
+      foreach (seen_count[slot]) begin
+        seen_low[int'(edge_index % RING_TIMES)][slot] = seen_lowest[slot];
+        seen_high[int'(edge_index % RING_TIMES)][slot] = seen_highest[slot];
+        seen_lowest[slot] = seen_count[slot];
+        seen_highest[slot] = seen_count[slot];
+      end
+    endfunction
+
+    // Range that a counter can have held from ring edge from_edge to
+    // to_edge, by the counts seen at the ports and those in flight
+    static function void seen_range(int slice, int counter, longint from_edge, longint to_edge, int in_flight,
+                                    output longint lowest, output longint highest);
+      int slot = slice * COUNTERS + counter;
+      lowest = seen_low[int'(to_edge % RING_TIMES)][slot];
+      highest = seen_high[int'(to_edge % RING_TIMES)][slot];
+      for (longint e = from_edge; e < to_edge; e++) begin
+        if (seen_low[int'(e % RING_TIMES)][slot] < lowest)
+          lowest = seen_low[int'(e % RING_TIMES)][slot];
+        if (seen_high[int'(e % RING_TIMES)][slot] > highest)
+          highest = seen_high[int'(e % RING_TIMES)][slot];
+      end
+      highest += in_flight;
     endfunction
 
     // History of a counter around a time, for a mismatch message

@@ -199,19 +199,39 @@ module seq_tb_ring
     return {5'b00000, 3'(stream_slice(edge_index) + 1), 8'(8'h04 + stream_counter(edge_index)), 32'($urandom())};
   endfunction
 
-  // Each read returns a value that its counter held within the 16 ring
-  // cycles before the node served it, or 0 until the slice's first other
-  // value since the stream began
+  // Counted events that can be between a counter and its port, from the
+  // beat registers on the way (Interface, section 8.2, table 12, for what
+  // each counter counts). MSG_VERIFIED and SEQ_ERRORS count a message as
+  // its first beat leaves the verifier, which the host_rx arbiter (4 beats)
+  // and the top's merge (6) can hold. RESEND_REQUESTS counts at the decode,
+  // up to 8 message slots before that. REFERRALS counts as the arbiter takes
+  // the beat (2 beats there, 6 in the merge). MSG_STAMPED counts with the
+  // stamper's output register, ahead of the 16-beat live FIFO, its head and
+  // the tcp_tx port register and skid. GAP_FILLS and RESENT count once the
+  // last beat has left the engine, ahead of the 4-beat replay queue and the
+  // port register and skid.
+  localparam int IN_FLIGHT[7] = '{20, 10, 10, 18, 8, 6, 6};
+  localparam int SNAPSHOT_AGE  = 16;
+  localparam int SNAPSHOT_FIRST = 24;
+
+  // A read served at ring edge t returns 0 while no snapshot has been taken
+  // since the release (edges up to R+24 with no other value read from the
+  // slice yet), or a value between the count seen at the ports over edges
+  // t-16 to t and that count plus the events in flight. This check uses the
+  // ports alone and runs on RTL and netlists. Where a node watch is bound
+  // (RTL), the read must also be a value that the counter held within the
+  // 16 ring cycles.
   task automatic counter_stream(input int count, input int focus);
     bit     seen_value[SLICES];
     longint first_edge[SLICES];
     int     misses = 0;
+    int     exact_misses = 0;
     returned.delete();
     returned_edge.delete();
     expecting = 1'b1;
     stream_focus = focus;
     stream_on = 1'b1;
-    while (returned.size() < count && ring_cycle < ring_assert_edge + 200)
+    while (returned.size() < count && ring_cycle < ring_assert_edge + 250)
       @(posedge clk);
     stream_on = 1'b0;
     repeat (STREAM_LATE_EDGES) @(posedge clk);
@@ -229,22 +249,37 @@ module seq_tb_ring
       longint served = taken + 2 + slice;
       real    served_time = ring_edge_time[int'(served % RING_TIMES)];
       longint value = longint'(returned[i][31:0]);
+      longint lowest;
+      longint highest;
       checks++;
-      model::note($sformatf("counter read slice %0d register 0x%02x value %0d served at ring edge R+%0d", slice,
-                            8'h04 + counter, value, served - ring_release_edge));
+      model::seen_range(slice, counter, served - SNAPSHOT_AGE, served, IN_FLIGHT[counter], lowest, highest);
+      model::note($sformatf("counter read slice %0d register 0x%02x value %0d (ports %0d to %0d) served at ring edge R+%0d",
+                            slice, 8'h04 + counter, value, lowest, highest, served - ring_release_edge));
       if (returned[i][47:32] != {5'b00010, 3'd0, 8'(8'h04 + counter)}) begin
         model::fail($sformatf("counter read taken at ring edge %0d returned flit 0x%012x", taken, returned[i]));
         continue;
       end
-      if (value == 0 && !seen_value[slice])
+      if (value == 0 && !seen_value[slice] && served <= ring_release_edge + SNAPSHOT_FIRST)
         continue;
-      if (!seen_value[slice]) begin
+      if (!seen_value[slice] && value != 0) begin
         seen_value[slice] = 1'b1;
         first_edge[slice] = served;
       end
-      if (!model::count_held(slice, counter, value, served_time - SNAPSHOT_AGE_NS, served_time)) begin
+
+      // By the ports
+      if (value < lowest || value > highest) begin
         misses++;
         if (misses <= 6)
+          model::fail($sformatf("slice %0d counter 0x%02x read %0d at ring edge R+%0d, outside %0d to %0d by the ports over the 16 ring cycles before it",
+                                slice, 8'h04 + counter, value, served - ring_release_edge, lowest, highest));
+        else
+          errors++;
+      end
+
+      // By the node's own counter
+      if (node_watched[slice] && !model::count_held(slice, counter, value, served_time - SNAPSHOT_AGE_NS, served_time)) begin
+        exact_misses++;
+        if (exact_misses <= 6)
           model::fail($sformatf("slice %0d counter 0x%02x read %0d at ring edge R+%0d (%0.3f ns), a value it did not hold within 16 ring cycles (%s)",
                                 slice, 8'h04 + counter, value, served - ring_release_edge, served_time,
                                 model::count_story(slice, counter, served_time)));

@@ -80,15 +80,12 @@
       "+test=review +seed=4",
       "+test=second_review +seed=5",
       "+test=resets +seed=6",
-      "+test=stamping +seed=7",
-      "+test=replay +seed=8",
-      "+test=resets +seed=9",
+      "+test=stamping +seed=7 +then=msg_type",
+      "+test=replay +seed=8 +then=wrap",
+      "+test=resets +seed=9 +then=snapshots",
       "+test=protocol +seed=10",
       "+test=window +seed=11",
-      "+test=protocol +seed=12",
-      "+test=wrap +seed=13",
-      "+test=msg_type +seed=14",
-      "+test=snapshots +seed=15"
+      "+test=protocol +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2262,9 +2262,28 @@ module seq_tb;
   // ===========================================================================
 
   string  test_name;
+  string  then_name;
   int     seed;
   longint watchdog_cycles;
 
+  // A second test can follow the first in one run, on the same design
+  // state and random sequence
+  task automatic run_test(input string name);
+    case (name)
+      "workload":      test_workload();
+      "stamping":      test_stamping();
+      "replay":        test_replay();
+      "review":        test_review();
+      "second_review": test_second_review();
+      "resets":        test_resets();
+      "protocol":      test_protocol();
+      "window":        test_window();
+      "wrap":          test_wrap();
+      "msg_type":      test_msg_type();
+      "snapshots":     test_snapshots();
+      default:         model::fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
 
   task automatic finish_run();
     $display("seq_tb: %0d checks, %0d tcp_tx messages, %0d host_rx messages, %0d cycles", checks,
@@ -2314,21 +2333,13 @@ module seq_tb;
     end
     wait_host_ready();
 
-    case (test_name)
-      "workload":      test_workload();
-      "stamping":      test_stamping();
-      "replay":        test_replay();
-      "review":        test_review();
-      "second_review": test_second_review();
-      "resets":        test_resets();
-      "protocol":      test_protocol();
-      "window":        test_window();
-      "wrap":          test_wrap();
-      "msg_type":      test_msg_type();
-      "snapshots":     test_snapshots();
-      default:         model::fail($sformatf("unknown run %s", test_name));
-    endcase
+    run_test(test_name);
     wait_quiet();
+    if ($value$plusargs("then=%s", then_name)) begin
+      $display("seq_tb: run %s follows", then_name);
+      run_test(then_name);
+      wait_quiet();
+    end
     model::report_outstanding();
     finish_run();
   end

@@ -66,7 +66,6 @@
       "tb/seq_tb_host_rx.sv",
       "tb/seq_tb_tcp_port.sv",
       "tb/seq_tb_ring.sv",
-      "tb/seq_tb_node_watch.sv",
       "tb/seq_tb.sv"
     ],
     "inc": [],

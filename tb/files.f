@@ -38,5 +38,4 @@ tb/seq_tb_host_tx.sv
 tb/seq_tb_host_rx.sv
 tb/seq_tb_tcp_port.sv
 tb/seq_tb_ring.sv
-tb/seq_tb_node_watch.sv
 tb/seq_tb.sv

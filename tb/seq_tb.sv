@@ -243,22 +243,6 @@ module seq_tb;
   );
 
   // ===========================================================================
-  // Ring node watches
-  // ===========================================================================
-
-  // One watch in every ring node of the RTL, armed once the power-on reset
-  // has released the core domain. A netlist has no such module, so the bind
-  // places nothing there.
-  bind seq_ring_node seq_tb_node_watch u_node_watch (
-    .core_clk     (core_clk),
-    .core_reset   (core_reset),
-    .request_core (request_core),
-    .acknowledge  (acknowledge_q),
-    .count        (count_q),
-    .snapshot     (snapshot_q)
-  );
-
-  // ===========================================================================
   // Counted events at the ports
   // ===========================================================================
 

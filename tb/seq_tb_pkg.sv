@@ -270,8 +270,8 @@ package seq_tb_pkg;
   localparam int  RING_TIMES = 1024;
   real            ring_edge_time[RING_TIMES];
 
-  // Node watches, bound into every ring node of the RTL and absent from a
-  // netlist, so the exact counter history exists only where a watch is
+  // Node watches, bound into every ring node only by the RTL runs of
+  // tests/node_watch, so the exact counter history exists only there
   bit             node_watch_armed;
   bit             node_watched[SLICES];
 

@@ -218,9 +218,9 @@ module seq_tb_ring
   // since the release (edges up to R+24 with no other value read from the
   // slice yet), or a value between the count seen at the ports over edges
   // t-16 to t and that count plus the events in flight. This check uses the
-  // ports alone and runs on RTL and netlists. Where a node watch is bound
-  // (RTL), the read must also be a value that the counter held within the
-  // 16 ring cycles.
+  // ports alone and runs in every bench, on RTL and netlists. Where a node
+  // watch is bound (RTL runs of tests/node_watch), the read must also be a
+  // value that the counter held within the 16 ring cycles.
   task automatic counter_stream(input int count, input int focus);
     bit     seen_value[SLICES];
     longint first_edge[SLICES];

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// seq_tb_node_watch.sv  Counter and snapshot watch of one ring node
+// seq_tb_node_watch.sv  Snapshot watch bound into every ring node
 // ---------------------------------------------------------------------------
 
 `timescale 1ns / 1ps
@@ -84,3 +84,14 @@ module seq_tb_node_watch
       $display("seq_tb: slice %0d snapshot_q changed %0d times with no capture requested", slice, violations);
 
 endmodule
+
+// Kept out of the sign-off bench, which may name nothing inside the design,
+// and run on RTL with tests/node_watch/files.f
+bind seq_ring_node seq_tb_node_watch u_node_watch (
+  .core_clk     (core_clk),
+  .core_reset   (core_reset),
+  .request_core (request_core),
+  .acknowledge  (acknowledge_q),
+  .count        (count_q),
+  .snapshot     (snapshot_q)
+);

@@ -6,7 +6,7 @@ ifndef SLICE_RTL
 $(error tools/checks.mk needs SLICE, SLICE_RTL and TOP_RTL, so include it after them)
 endif
 
-.PHONY: reset-x reset-x-rtl reset-x-netlist scan-flush equiv-slice
+.PHONY: reset-x reset-x-rtl reset-x-netlist scan-flush equiv-slice node-watch node-watch-test
 
 CHECKS        := build/checks
 PLATFORM_DIR  ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
@@ -52,6 +52,38 @@ reset-x-netlist: $(RESET_X_NETLIST) $(CHECKS)/asap7_cells.v
 	  rtl/common/seq_pkg.sv $(MACRO_MODELS) $(RESET_X_NETLIST) \
 	  tests/reset_x/seq_reset_x_tb.sv 2>&1 | tee $(CHECKS)/reset_x_netlist.log
 	grep -q '^reset_x: PASS' $(CHECKS)/reset_x_netlist.log
+
+# ===========================================================================
+# Counter snapshot watch
+# ===========================================================================
+# The bench's runs with core resets, on RTL, with the watch bound into every
+# ring node. The watch must also fire on a node whose snapshot gate opens on
+# the core reset, as the node of 8246bd5 did.
+NODE_WATCH      := $(CHECKS)/node_watch
+NODE_WATCH_RUNS := "+test=resets +seed=6" "+test=resets +seed=9 +then=snapshots" "+test=stamping +seed=7 +then=msg_type"
+NODE_MODELS     := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+node-watch:
+	@mkdir -p $(NODE_WATCH)
+	@for run in $(NODE_WATCH_RUNS); do \
+	  log=$(NODE_WATCH)/$$(echo $$run | tr -d '+' | tr ' =' '_-').log; \
+	  $(SIMULATE) -f tests/node_watch/files.f --top seq_tb $(NODE_MODELS) $$run > $$log 2>&1; \
+	  tail -1 $$log | grep -q '^BENCH PASS' || { tail -5 $$log; echo "node-watch: $$run failed"; exit 1; }; \
+	  echo "node-watch: $$run passed"; \
+	done
+
+node-watch-test:
+	@mkdir -p $(NODE_WATCH)/reload
+	sed 's/\.enable    (capture),/.enable    (capture || core_reset),/' rtl/slice/seq_ring_node.sv \
+	  > $(NODE_WATCH)/reload/seq_ring_node.sv
+	! cmp -s rtl/slice/seq_ring_node.sv $(NODE_WATCH)/reload/seq_ring_node.sv
+	sed 's|^rtl/slice/seq_ring_node.sv$$|$(NODE_WATCH)/reload/seq_ring_node.sv|' tb/files.f > $(NODE_WATCH)/reload/files.f
+	echo tests/node_watch/seq_tb_node_watch.sv >> $(NODE_WATCH)/reload/files.f
+	grep -q '^$(NODE_WATCH)/reload/seq_ring_node.sv$$' $(NODE_WATCH)/reload/files.f
+	bash tests/figures/expect_fail.sh "with no capture requested" -- bash -c \
+	  "$(SIMULATE) -f $(NODE_WATCH)/reload/files.f --top seq_tb $(NODE_MODELS) +test=resets +seed=6 \
+	     > $(NODE_WATCH)/reload/run.log 2>&1; cat $(NODE_WATCH)/reload/run.log; \
+	   tail -1 $(NODE_WATCH)/reload/run.log | grep -q '^BENCH PASS'"
 
 # ===========================================================================
 # Scan shift

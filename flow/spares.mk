@@ -12,7 +12,7 @@ $(TOP)/5_1_global.hash: flow/lib/spares.tcl
 
 # Stage whose layout is checked; the last of each level unless given
 SPARES_SLICE_STAGE ?= 6_final
-SPARES_TOP_STAGE   ?= 7_route
+SPARES_TOP_STAGE   ?= 6_final
 
 SPARE_TYPES     = INV BUF NAND2 NOR2 AND2 OR2 AOI22 OAI22 XOR2 AO22 SDFH@core_clk SDFH@ring_clk
 SPARE_CHECK     = $(PYTHON) scripts/check_spares.py --min-percent 2.0 --max-distance 25 \

@@ -1,12 +1,12 @@
 # ---------------------------------------------------------------------------
-# checks.mk  Reset, scan and equivalence checks of the slice
+# checks.mk  Reset, scan and equivalence checks
 # ---------------------------------------------------------------------------
 
 ifndef SLICE_RTL
 $(error tools/checks.mk needs SLICE, SLICE_RTL and TOP_RTL, so include it after them)
 endif
 
-.PHONY: reset-x reset-x-rtl reset-x-netlist scan-flush equiv-slice node-watch node-watch-test
+.PHONY: reset-x reset-x-rtl reset-x-netlist scan-flush scan-flush-top scan-flush-top-tests equiv-slice node-watch node-watch-test
 
 CHECKS        := build/checks
 PLATFORM_DIR  ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
@@ -16,6 +16,7 @@ MACRO_MODELS  := rtl/macros/fakeram_256x128.v rtl/macros/fakeram_256x64.v rtl/ma
 # Netlists under test, each of which can be given on the command line
 RESET_X_NETLIST ?= $(SLICE)/1_synth.v
 SCAN_NETLIST    ?= $(SLICE)/6_final.v
+SCAN_TOP        ?= $(TOP)/6_final.v
 EQUIV_SYNTH     ?= $(SLICE)/1_synth.v
 EQUIV_LAYOUT    ?= $(SLICE)/6_final.v
 
@@ -98,6 +99,45 @@ scan-flush: $(SCAN_NETLIST) $(CHECKS)/asap7_cells.v
 	$(SIMULATE) --top seq_scan_tb --seed 1 -nospecify -f $(SLICE)/scan/chains.f $(CHECKS)/asap7_cells.v \
 	  $(MACRO_MODELS) $(SCAN_NETLIST) tests/scan/seq_scan_tb.sv 2>&1 | tee $(SLICE)/scan/scan.log
 	grep -q '^scan: PASS' $(SLICE)/scan/scan.log
+
+# ===========================================================================
+# Scan shift of the top
+# ===========================================================================
+# The top's netlist runs with the slice's for every slice instance, so that
+# chains 0 to 15 are shifted through the slices' pins.
+TOP_SCAN       := $(TOP)/scan
+TOP_SCAN_CASES := $(TOP_SCAN)/cases
+TOP_CHAINS      = $(PYTHON) tests/scan/scan_chains.py --top seq_top --chains 18
+scan_top_run    = $(SIMULATE) --top seq_scan_tb --seed 1 -nospecify -G TOP_LEVEL=1 -f $(2) $(CHECKS)/asap7_cells.v \
+                  $(MACRO_MODELS) rtl/macros/fakeram7_256x256.v $(1) $(SCAN_NETLIST) tests/scan/seq_scan_tb.sv
+
+$(TOP)/%.v: $(TOP)/%.odb flow/seq_top/netlist.tcl
+	NETLIST_STAGE=$* $(TOP_LAYOUT) $(LAYOUT_LOG) $(TOP)/$*_netlist.log flow/seq_top/netlist.tcl
+
+scan-flush-top: $(SCAN_TOP) $(SCAN_NETLIST) $(CHECKS)/asap7_cells.v
+	@mkdir -p $(TOP_SCAN)
+	rm -f $(TOP_SCAN)/chains.f
+	$(TOP_CHAINS) --plusargs $(TOP_SCAN)/chains.f $(SCAN_TOP) $(SCAN_NETLIST) | tee $(TOP_SCAN)/chains.txt
+	$(call scan_top_run,$(SCAN_TOP),$(TOP_SCAN)/chains.f) 2>&1 | tee $(TOP_SCAN)/scan.log
+	grep -q '^scan: PASS' $(TOP_SCAN)/scan.log
+
+# Bad inputs, each of which must fail: chain 16 given one flip-flop too
+# many, a flip-flop of chain 16 left out of its chain, and slice 1's first
+# and last scan inputs crossed
+scan-flush-top-tests: $(SCAN_TOP) $(SCAN_NETLIST) $(CHECKS)/asap7_cells.v
+	@mkdir -p $(TOP_SCAN_CASES)
+	$(TOP_CHAINS) --plusargs $(TOP_SCAN_CASES)/chains.f $(SCAN_TOP) $(SCAN_NETLIST) > $(TOP_SCAN_CASES)/chains.txt
+	awk -F= '$$1 == "+chain16_length" { $$2 += 1; print $$1 "=" $$2; next } { print }' \
+	  $(TOP_SCAN_CASES)/chains.f > $(TOP_SCAN_CASES)/long.f
+	$(EXPECT_FAIL) "scan: FAIL, 1 of 18 chains" -- $(call scan_top_run,$(SCAN_TOP),$(TOP_SCAN_CASES)/long.f)
+
+	$(PYTHON) tests/scan/break_chain.py --bypass 16 $(SCAN_TOP) $(TOP_SCAN_CASES)/bypass.v
+	$(EXPECT_FAIL) "scan_chains: FAIL chain 16" -- $(TOP_CHAINS) $(TOP_SCAN_CASES)/bypass.v $(SCAN_NETLIST)
+	$(EXPECT_FAIL) "scan: FAIL, 1 of 18 chains" -- $(call scan_top_run,$(TOP_SCAN_CASES)/bypass.v,$(TOP_SCAN_CASES)/chains.f)
+
+	$(PYTHON) tests/scan/break_chain.py --cross u_slice1 $(SCAN_TOP) $(TOP_SCAN_CASES)/cross.v
+	$(EXPECT_FAIL) "scan_chains: FAIL chain 4" -- $(TOP_CHAINS) $(TOP_SCAN_CASES)/cross.v $(SCAN_NETLIST)
+	$(EXPECT_FAIL) "scan: FAIL, 2 of 18 chains" -- $(call scan_top_run,$(TOP_SCAN_CASES)/cross.v,$(TOP_SCAN_CASES)/chains.f)
 
 # ===========================================================================
 # Equivalence

@@ -155,7 +155,8 @@ counts-top: $(TOP)/1_synth.v
 # What CI runs, in order. Every step runs, and any failure fails the whole.
 CI_STEPS := model-test spares-tests plan-tests proof-reserve design-slice design-top place-slice slack-slice counts check-floorplan early-slice \
             final-slice slack-final-slice spares-slice reset-x node-watch node-watch-test scan-flush equiv-slice \
-            synth-top counts-top place-top slack-top early-top final-top slack-final-top spares-top \
+            synth-top counts-top place-top slack-top early-top final-top slack-final-top \
+            spares-top scan-flush-top scan-flush-top-tests \
             figures-tests flat-timing utilization-slice slvt-slice clock-tree-slice channels-top slvt-top
 
 ci:
@@ -202,7 +203,8 @@ proof-reserve:
 # Every step runs, and any failure fails the whole. Not part of CI.
 SIGNOFF_CORES ?= 4
 SIGNOFF_STEPS := final-slice signoff-slice final-top signoff-top \
-                 spares-top reset-x node-watch scan-flush equiv-slice flat-timing figures-slice figures-top
+                 spares-top reset-x node-watch scan-flush scan-flush-top scan-flush-top-tests equiv-slice \
+                 flat-timing figures-slice figures-top
 
 .PHONY: signoff-slice signoff-top
 

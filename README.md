@@ -122,7 +122,9 @@ cell-count, floorplan, spare and scan checks, the four-state reset check,
 the scan flush through every chain, the equivalence proofs and the slack
 and router checks against `signoff/pending`; the top from synthesis
 through detailed routing, the reroute, the repair on extracted wires,
-extraction and the GDS merge, with the same slack and router checks; the
+extraction and the GDS merge, with the same slack and router checks, the
+spare check on the final layout and its clock tree, and the scan flush of
+the top's final netlist through all 18 chains with its bad inputs; the
 sign-off command's early checks on each level's placed design;
 and the figure scripts' tests, flat timing, utilization, SLVT shares, the
 slice's clock tree and the top's channels. It took 1 h 8 min on this

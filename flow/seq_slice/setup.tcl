@@ -53,7 +53,8 @@ set scan_enable      scan_en
 # ===========================================================================
 set tap_cell         TAPCELL_ASAP7_75t_R
 set tap_distance     25
-# A target density of 0.60 packed the read aligner and its buffers between
-# the bank rows to 134% of what the router can fill there, which detailed
-# routing could not clear once the grid took more of M5.
-set place_density    0.55
+# Between the bank rows the read aligner and the repair and hold buffers
+# at the memories' pins crowd the routing. At 0.55, 35% of the slice asked
+# for more than detailed routing can fill (143% at worst) and the router
+# left 2,134 violations there; 0.52 leaves 25% (134%), which routes clean.
+set place_density    0.52

@@ -169,6 +169,38 @@ if {$route_stage eq "final"} {
     return $pins
   }
 
+  # Useful skew at registers whose inputs miss setup
+  # The egress's tcp_tx registers take tcp_tx_tready through a fan-out of
+  # several hundred loads, and sizing alone can leave a few of them short.
+  # A register that falls short of the margin by 30 ps or less, whose own
+  # outputs keep 30 ps beyond the shortfall and whose inputs keep 20 ps of
+  # hold, gets its clock through a buffer of its own (about 20 ps at SS and
+  # 10 at FF), once.
+  proc delay_clocks_of_failing_registers {round margin} {
+    set block   [ord::get_db_block]
+    set delayed 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+      set slack [get_property $path_end slack]
+      set pin   [get_property $path_end endpoint]
+      set inst  [get_cells -of_objects $pin]
+      set name  [get_full_name $inst]
+      set db_inst [$block findInst $name]
+      if {$db_inst eq "NULL" || ![[$db_inst getMaster] isSequential] || $slack < $margin - 30} continue
+      if {[string match clkskew_* [[[$db_inst findITerm CLK] getNet] getName]]} continue
+      set launch [find_timing_paths -from $inst -path_delay max -group_path_count 1]
+      set hold   [find_timing_paths -to $inst -path_delay min -group_path_count 1]
+      if {![llength $launch] || ![llength $hold]} continue
+      set launch_slack [get_property [lindex $launch 0] slack]
+      set hold_slack   [get_property [lindex $hold 0] slack]
+      if {$launch_slack < 30 + $margin - $slack || $hold_slack < 20} continue
+      set buffer_name clkskew_${round}_$delayed
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name/CLK] \
+        -buffer_name $buffer_name -net_name $buffer_name
+      incr delayed
+    }
+    puts "final: round $round delays the clocks of $delayed registers short of the setup margin"
+  }
+
   # The route stage's violations stand until a round routes again
   set report [open $build_dir/${previous_stage}_drc.rpt]
   set router_violations [regexp -all {violation type:} [read $report]]
@@ -192,6 +224,9 @@ if {$route_stage eq "final"} {
     global_route -start_incremental
     if {$slew_over > 0} {
       repair_design
+    }
+    if {$worst_setup < $setup_margin} {
+      delay_clocks_of_failing_registers $round $setup_margin
     }
     if {$worst_setup < $setup_margin} {
       set_opt_config -area_per_period 20

@@ -402,6 +402,10 @@ leaf of the tree whose registers' inputs miss setup while their outputs
 have slack in hand is clocked later by buffers ahead of those registers,
 within what their inputs' hold at FF allows. This serves slice 3's far
 stages, about 700 um from the west band. No slice clock pin is delayed so.
+Inside the slice, a register that the routed layout leaves short of setup
+while its outputs and its inputs' hold have time in hand is clocked later
+through a buffer of its own. This serves the egress's tcp_tx registers,
+which ``tcp_tx_tready`` enables through a fan-out of several hundred loads.
 
 6 Resets
 ========

@@ -1,0 +1,95 @@
+Port slice mends: wrap order, first MsgType field and counter snapshots
+=======================================================================
+
+Four faults of the RTL frozen at 8246bd5 were mended in the slice, which
+then needed a new layout of the slice, a new top on its views and a whole
+sign-off run of both levels. Layout figures are the flow's own, from
+``make final-slice`` at eight threads unless a line names another count,
+and sign-off figures are the sign-off command's.
+
+1 Faults and mends
+------------------
+
+The table below gives each fault, its mend and the test that fails on the
+RTL of 8246bd5.
+
+==== ======================================== ============================================ ==========================================
+Item Fault at 8246bd5                         Mend                                         Test
+==== ======================================== ============================================ ==========================================
+1    the replay compared BeginSeqNo and       the three order checks take sending order    run ``replay`` seed 8, then ``wrap``:
+     EndSeqNo with each entry's MsgSeqNum by  across the wrap (a precedes b when b - a     cases across 999,999,999 to 0, with
+     magnitude, so a request across the wrap  mod 10^9 is below 500,000,000), from the     no-wrap controls
+     was neither served nor referred          request's top digit plus five, registered    
+                                              with the request (ea8deee)                   
+2    any field ``35=2`` in the first 128      field 35 is a fourth tag of the lowest-end   run ``stamping`` seed 7, then
+     bytes made a ResendRequest               search, and a request needs its first end    ``msg_type``
+                                              to follow a single 2 (de007f0)
+3    the first copy after a ring reset took   that copy only toggles the request, so the   run ``resets`` seed 9, then
+     the snapshot captured as the reset       snapshots read 0 until edge R + 24           ``snapshots``, judged from the ports
+     began                                    (60a1f6d)
+4    a core reset reloaded the snapshot while the acknowledge has no reset and the         ``make node-watch``: a watch bound into
+     the ring could be copying it             snapshot gate opens only at a requested      every ring node, on RTL
+                                              capture (60a1f6d)
+==== ======================================== ============================================ ==========================================
+
+On 8246bd5 the wrap cases end with ``session 0: request 999999992..0
+unfinished`` and ``traffic did not drain within 4000 cycles``, the MsgType
+cases with ``tuser resend request expected 0 seen 1``, the snapshot reads
+with ``read 130 at ring edge R+24, outside 132 to 165 by the ports over
+the 16 ring cycles before it`` (a ring reset of minimum length) and the
+watch with ``snapshot_q changed at the core edge of 3029.930 ns with no
+capture requested``. The watch must also fire on a copy of the node whose
+snapshot gate opens on the core reset (``make node-watch-test``), since
+the sign-off bench may not reach inside the design.
+
+2 Layout of the mended slice
+----------------------------
+
+The mended netlist (78,035 synthesized cells, 358 more) placed at the old
+target density of 0.55 with +50.5 ps, but global routing warned that 35%
+of the slice asked for more than detailed routing can fill, 143% near
+(166.4, 71.8) um, and detailed routing ended with 2,134 violations, 1,745
+of them between x = 140 and 180 um and y = 80 and 120 um. That is the
+channel where banks 1 and 5 face their pins, which takes their hold
+buffers (five a memory input) and there held 939 cells of the ring store
+where the old layout had 321.
+
+At 0.52 the same netlist routed with no violation, but the egress's
+tcp_tx registers, which the old layouts placed beside their pins (mean x
+289.8 um), drifted toward the logic behind them (mean x 207.7 um), so
+``tcp_tx_tready`` had to reach several hundred loads across the slice:
+-43.9 ps after the tree, -11.0 ps at the end. Three ideas were judged and
+dropped (runs m3 to m6, placed at four or six threads, which gave the same
+placement as eight). The HB delay cells for hold repair took the hold
+cells from 32,932 to 34,648, nearly all HB1, and gained 2 ps. Soft
+blockages over the eight pin channels during global placement raised its
+target density to 0.66 everywhere else, and global routing then read
+-185.1 ps and 151%. Holding the output registers at their pins through
+global placement restored the placed and tree slack (+8.5 ps) but crowded
+the east side (151%, -103.6 ps at global route).
+
+The final stage's ECO rounds now give a register that falls short of the
+10 ps margin by 30 ps or less its own clock buffer, where its outputs keep
+30 ps beyond the shortfall and its inputs 20 ps of hold (8983f3e). On the
+0.52 layout the first round delayed 34 tcp_tx registers and the second 3.
+
+=== ========== =================================== ========= ========= ========= ========== ==========
+Run Commit     Change                              Placed    Tree      Global    Final      Router
+                                                                       route                violations
+=== ========== =================================== ========= ========= ========= ========== ==========
+m1  1119631    mended RTL, density 0.55            +50.5     +12.3     -46.9     not run    2,134
+m2  c08ca56    density 0.52                        +3.6      -43.9     -43.5     -11.0      0
+m3  working    m2 with HB cells for hold repair    +3.6      -43.9     -42.0     -8.9       0
+m4  working    0.55 with soft blockages over the   +11.7     -21.3     -185.1    not run    --
+               bank pin channels
+m5  working    m2 with every output register held  +38.1     +8.5      -103.6    not run    --
+               at its pin
+m6  working    m2 with the tcp_tx registers held   +53.2     +10.6     -112.6    not run    --
+m7  working    m2, clock delay below 0 ps          +3.6      -43.9     -43.5     +5.4       0
+m8  8983f3e    m2, clock delay below the margin    +3.6      -43.9     -43.5     +10.2      0
+=== ========== =================================== ========= ========= ========= ========== ==========
+
+Setup is the worst end at SS in ps. Hold at FF was +11.6 ps in m2, m7
+and m8. The worst ends of m8 are tcp_tx registers
+(``u_egress.tcp_tx_tdata[135]`` at +10.2 ps), the verifier's
+``rx_length_q`` and the replay engine's state, all above the margin.

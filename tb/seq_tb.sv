@@ -2047,6 +2047,37 @@ module seq_tb;
     request_checked(session, 0, 3);
   endtask
 
+  // Ranges that end among the held messages with EndSeqNo and MsgSeqNum
+  // sharing their high digits, and ranges whose EndSeqNo lies 499,999,963
+  // ahead. Session 8 sends 123,456,790 to 812 and session 9 sends
+  // 623,456,790 to 812, so that its far EndSeqNo lies beyond the wrap. Each
+  // far end plus 500,000,000 shares its top six digits with the messages,
+  // and from 800 on the hundreds digit must outweigh the two below it.
+  task automatic half_turn_ends(input int slice);
+    int near = session_of(slice, 8);
+    int beyond = session_of(slice, 9);
+    for (int i = 0; i < 23; i++) begin
+      send_live(near, 100);
+      send_live(beyond, 100);
+    end
+  endtask
+
+  task automatic half_turn_requests(input int slice);
+    request_checked(session_of(slice, 8), 123456796, 623456759);
+  endtask
+
+  task automatic half_turn_wrap_requests(input int slice);
+    request_checked(session_of(slice, 9), 623456796, 123456759);
+  endtask
+
+  task automatic near_end_requests(input int slice);
+    int near = session_of(slice, 8);
+    int beyond = session_of(slice, 9);
+    request_checked(near, 123456792, 123456798);
+    request_checked(near, 123456795, 123456803);
+    request_checked(beyond, 623456791, 623456809);
+  endtask
+
   task automatic test_wrap();
     backpressure(0, 100, 100, 0);
     for (int s = 0; s < SLICES; s++)
@@ -2071,6 +2102,25 @@ module seq_tb;
       range_end_requests(s);
     wait_quiet(4000);
     check_counters("after the ranges across the wrap");
+
+    for (int s = 0; s < SLICES; s++) begin
+      setup_session(session_of(s, 8), 123456790, 1);
+      setup_session(session_of(s, 9), 623456790, 1);
+    end
+    wait_quiet();
+    for (int s = 0; s < SLICES; s++)
+      half_turn_ends(s);
+    wait_quiet();
+    for (int s = 0; s < SLICES; s++)
+      half_turn_requests(s);
+    wait_quiet(4000);
+    for (int s = 0; s < SLICES; s++)
+      half_turn_wrap_requests(s);
+    wait_quiet(4000);
+    for (int s = 0; s < SLICES; s++)
+      near_end_requests(s);
+    wait_quiet(4000);
+    check_counters("after the ranges ending half a turn ahead");
   endtask
 
   // ===========================================================================

@@ -107,12 +107,16 @@ clock-tree-top: $(SESSION)
 	$(TOP_FIGURE) FIGURE_CORNERS="SS TT FF" FIGURE_MODES=func CLOCK_TREE_REPORT=$(FIGURES)/clock_tree_seq_top.txt \
 	  $(FIGURE_RUN) $(FIGURES)/clock_tree_seq_top.log scripts/clock_tree.tcl
 
-# Static drop at the top, fed at the bumps, with each slice drawing the
-# power that ir-slice found, then both levels against their shares
-ir-top: $(SESSION) flow/seq_top/bumps.toml signoff/seq_top.limits.toml
-	$(call stage_present,$(TOP)/$(TOP_STAGE).odb)
+# Static drop of the top's final layout, fed at the bumps, with each slice
+# drawing its power at the workload from its whole sign-off run as
+# runs/signoff.csv records it, then both levels against their shares. It
+# stands in for sign-off's own check of the top, which feeds each slice's
+# current at the centres of its supply pin shapes.
+IR_TOP_STAGE ?= 6_final
+ir-top: $(SESSION) flow/seq_top/bumps.toml signoff/seq_top.limits.toml runs/signoff.csv
+	$(call stage_present,$(TOP)/$(IR_TOP_STAGE).odb)
 	$(call stage_present,$(FIGURES)/ir_seq_slice.txt)
-	$(TOP_FIGURE) FIGURE_CORNERS=TT FIGURE_MODES=func SLICE_IR_REPORT=$(FIGURES)/ir_seq_slice.txt \
+	$(TOP_FIGURE) FIGURE_STAGE=$(IR_TOP_STAGE) FIGURE_CORNERS=TT FIGURE_MODES=func SLICE_POWER_CSV=runs/signoff.csv \
 	  IR_BUMPS=flow/seq_top/bumps.toml IR_REPORT=$(FIGURES)/ir_seq_top.txt \
 	  $(FIGURE_RUN) $(FIGURES)/ir_seq_top.log scripts/ir_drop.tcl
 	$(PYTHON) scripts/check_ir_split.py --slice $(FIGURES)/ir_seq_slice.txt --top $(FIGURES)/ir_seq_top.txt
@@ -154,6 +158,12 @@ figures-tests:
 	$(EXPECT_FAIL) "no slice power" -- env $(TOP_FIGURE) FIGURE_CORNERS=TT FIGURE_MODES=func \
 	  SLICE_IR_REPORT=$(FIGURE_CASES)/ir_slice_no_power.txt IR_BUMPS=flow/seq_top/bumps.toml \
 	  IR_REPORT=$(FIGURES)/tests/ir_top.txt $(FIGURE_RUN) $(FIGURES)/tests/ir_top.log scripts/ir_drop.tcl
+	$(EXPECT_FAIL) "no seq_slice power_mw" -- env $(TOP_FIGURE) FIGURE_CORNERS=TT FIGURE_MODES=func \
+	  SLICE_POWER_CSV=$(FIGURE_CASES)/signoff_no_slice_power.csv IR_BUMPS=flow/seq_top/bumps.toml \
+	  IR_REPORT=$(FIGURES)/tests/ir_top_csv.txt $(FIGURE_RUN) $(FIGURES)/tests/ir_top_csv.log scripts/ir_drop.tcl
+	$(EXPECT_FAIL) "no seq_top power_mw" -- env $(TOP_FIGURE) FIGURE_CORNERS=TT FIGURE_MODES=func \
+	  SLICE_POWER_CSV=$(FIGURE_CASES)/signoff_no_top_power.csv IR_BUMPS=flow/seq_top/bumps.toml \
+	  IR_REPORT=$(FIGURES)/tests/ir_top_csv.txt $(FIGURE_RUN) $(FIGURES)/tests/ir_top_csv.log scripts/ir_drop.tcl
 	$(EXPECT_FAIL) "no $(FIGURES)/tests/none/seq_top" -- env FLAT_DIR=$(FIGURES)/tests/none FLAT_TOP_STAGE=$(TOP_STAGE) \
 	  FLAT_SLICE_STAGE=$(SLICE_STAGE) FLAT_REPORT=$(FIGURES)/tests/flat.txt \
 	  $(FIGURE_RUN) $(FIGURES)/tests/flat.log scripts/flat_timing.tcl

@@ -74,11 +74,22 @@ if {!$memories} {
 set power [expr {[lindex [sta::design_power [sta::find_scene $scene]] 3] + $added}]
 
 # Slices at the top, each drawing the slice's own total
+# With SLICE_POWER_CSV, that total is the slice's power at the workload from
+# its own whole sign-off run, as sign-off loads a hardened block; otherwise
+# it is the slice report's estimate.
 set slice_note ""
 if {$level eq "seq_top"} {
-  set slice_report $::env(SLICE_IR_REPORT)
-  if {![regexp -line {^ir: seq_slice .* power ([0-9.]+) W$} [read_text $slice_report] -> slice_power]} {
-    error "ir drop: no slice power in $slice_report"
+  if {[info exists ::env(SLICE_POWER_CSV)]} {
+    set slice_report $::env(SLICE_POWER_CSV)
+    if {![regexp -line {^seq_slice,power_mw,([0-9.]+)$} [read_text $slice_report] -> slice_mw]} {
+      error "ir drop: no seq_slice power_mw in $slice_report"
+    }
+    set slice_power [expr {$slice_mw / 1000.0}]
+  } else {
+    set slice_report $::env(SLICE_IR_REPORT)
+    if {![regexp -line {^ir: seq_slice .* power ([0-9.]+) W$} [read_text $slice_report] -> slice_power]} {
+      error "ir drop: no slice power in $slice_report"
+    }
   }
   set slices [get_cells -filter "ref_name == seq_slice" *]
   foreach slice $slices {
@@ -86,6 +97,39 @@ if {$level eq "seq_top"} {
   }
   set power [expr {$power + [llength $slices] * $slice_power}]
   set slice_note ", [llength $slices] slices at $slice_power W from $slice_report"
+
+  # The top's own cells, scaled to the top's power at the workload that the
+  # same file records, less the slices' and the memories' shares, since the
+  # session's default activity overstates them.
+  if {[info exists ::env(SLICE_POWER_CSV)]} {
+    if {![regexp -line {^seq_top,power_mw,([0-9.]+)$} [read_text $slice_report] -> top_mw]} {
+      error "ir drop: no seq_top power_mw in $slice_report"
+    }
+    set memory_power 0.0
+    foreach inst [get_cells -filter "ref_name =~ fakeram*" *] {
+      set memory_power [expr {$memory_power + [lindex [sta::instance_power $inst [sta::find_scene $scene]] 3]}]
+    }
+    set memory_power [expr {$memory_power + $added}]
+    set cells {}
+    set cell_power 0.0
+    foreach inst [get_cells -filter "ref_name != seq_slice && ref_name !~ fakeram*" *] {
+      set watts [lindex [sta::instance_power $inst [sta::find_scene $scene]] 3]
+      if {$watts > 0} {
+        lappend cells $inst $watts
+        set cell_power [expr {$cell_power + $watts}]
+      }
+    }
+    set own [expr {$top_mw / 1000.0 - [llength $slices] * $slice_power - $memory_power}]
+    if {$own <= 0 || $cell_power <= 0} {
+      error "ir drop: the recorded top power leaves nothing for the top's cells"
+    }
+    set scale [expr {$own / $cell_power}]
+    foreach {inst watts} $cells {
+      set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$watts * $scale}]
+    }
+    set power [expr {$top_mw / 1000.0}]
+    append slice_note [format ", the top's cells scaled by %.3f to %.4f W" $scale $own]
+  }
 }
 
 # Sources

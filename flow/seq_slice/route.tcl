@@ -169,16 +169,30 @@ if {$route_stage eq "final"} {
     return $pins
   }
 
+  # Clock arrival midway between early and late, in the first scene (SS)
+  proc clock_pin_arrival {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+  }
+
   # Useful skew at registers whose inputs miss setup
   # The egress's tcp_tx registers take tcp_tx_tready through a fan-out of
   # several hundred loads, and sizing alone can leave a few of them short.
   # A register that falls short of the margin by 30 ps or less, whose own
   # outputs keep 30 ps beyond the shortfall and whose inputs keep 20 ps of
-  # hold, gets its clock through a buffer of its own (about 20 ps at SS and
-  # 10 at FF), once.
+  # hold, gets its clock through a buffer of its own (about 22 ps at SS and
+  # 10 at FF), once. Sign-off holds a port register's clock within 37 ps
+  # (5% of the period) of the registers' mean arrival, so a register whose
+  # clock would then pass 31 ps after the mean at SS keeps its clock.
   proc delay_clocks_of_failing_registers {round margin} {
     set block   [ord::get_db_block]
     set delayed 0
+    set total   0.0
+    set sinks   0
+    foreach clock_pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+      set total [expr {$total + [clock_pin_arrival $clock_pin]}]
+      incr sinks
+    }
+    set latest [expr {$total / $sinks + 31.0 - 22.0}]
     foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
       set slack [get_property $path_end slack]
       set pin   [get_property $path_end endpoint]
@@ -187,6 +201,7 @@ if {$route_stage eq "final"} {
       set db_inst [$block findInst $name]
       if {$db_inst eq "NULL" || ![[$db_inst getMaster] isSequential] || $slack < $margin - 30} continue
       if {[string match clkskew_* [[[$db_inst findITerm CLK] getNet] getName]]} continue
+      if {[clock_pin_arrival [get_pins $name/CLK]] > $latest} continue
       set launch [find_timing_paths -from $inst -path_delay max -group_path_count 1]
       set hold   [find_timing_paths -to $inst -path_delay min -group_path_count 1]
       if {![llength $launch] || ![llength $hold]} continue

@@ -30,6 +30,11 @@ seq_slice s2   1ba0ca5    sign-off       +12.3     0         +8.6      0        
 seq_slice s3   607867c    sign-off       +12.0     0         +8.6      0          0      19,878      Port slice power grid, 5
 seq_slice v1   e1d9348    GDS            +11.8     0         +10.6     0          0                  Top closure, 8
 seq_slice s4   e1d9348    sign-off       +3.2      0         +6.9      0          0      19,793      Top closure, 8
+seq_slice m1   1119631    detailed route -46.9     -0.30     +24.5     0          2,134              Port slice mends, 2
+seq_slice m2   c08ca56    GDS            -11.0     -0.06     +11.6     0          0                  Port slice mends, 2
+seq_slice m8   8983f3e    GDS            +10.2     0         +11.6     0          0                  Port slice mends, 2
+seq_slice s5   8983f3e    sign-off       +3.2      0         +8.8      0          0      19,934      Port slice mends, 3
+seq_slice m9   07d4a7d    GDS            +8.0      0         +11.6     0          0                  Port slice mends, 2
 seq_top   2    working    placement      -390.4    -30.6     not timed 9,626      --                 Top placement, run 2
 seq_top   9    c9d795d    placement      -91.5     -0.24     not timed 2          --                 Top placement, run 9
 seq_top   ci   6f195e4    placement      -40.2     -0.11     not timed not run    --                 this table (make ci)
@@ -80,10 +85,16 @@ seq_top   r21  e94ebda    extraction     -125.8    -26.00    +1.2      0        
 seq_top   r22  working    extraction     -157.1    -49.94    +4.1      0          0                  Top closure, 7
 seq_top   ci6  e94ebda    GDS, extracted -125.8    -26.00    +1.2      0          0                  Top closure, 7
 seq_top   s4   e94ebda    sign-off       -110.95   -18.17    -6.7      0          0      11,052      Top closure, 9
+seq_top   r23  8983f3e    extraction     -109.2    -18.59    -12.7     0          0                  Port slice mends, 4
+seq_top   r24  07d4a7d    extraction     -114.6    -26.86    +0.7      0          0                  Port slice mends, 4
 ========= ==== ========== ============== ========= ========= ========= ========== ====== =========== ===============================
 
 Slice run v1 is the slice with its V4 vias off the memories' pin edges,
-and s4 its whole sign-off run (SIGNOFF PASS). Top runs r13 to r20 were
+and s4 its whole sign-off run (SIGNOFF PASS). Slice runs m1 to m9 and s5
+are those of the mended RTL (m3 to m7 are in their record only), and top
+runs r23 and r24 the top on the views of m8 and m9; m1's figures are those
+of the global route, where its detailed route stopped. The area of s5 is
+its cell area in um2. Top runs r13 to r20 were
 made on r12's placement, and r21 and r22 on the placement that v1's views
 gave; r21 is the flow as committed at e94ebda.
 

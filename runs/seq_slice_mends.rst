@@ -87,9 +87,28 @@ m5  working    m2 with every output register held  +38.1     +8.5      -103.6   
 m6  working    m2 with the tcp_tx registers held   +53.2     +10.6     -112.6    not run    --
 m7  working    m2, clock delay below 0 ps          +3.6      -43.9     -43.5     +5.4       0
 m8  8983f3e    m2, clock delay below the margin    +3.6      -43.9     -43.5     +10.2      0
+m9  07d4a7d    m8 within the port-register skew    +3.6      -43.9     -43.5     +8.0       0
 === ========== =================================== ========= ========= ========= ========== ==========
 
-Setup is the worst end at SS in ps. Hold at FF was +11.6 ps in m2, m7
-and m8. The worst ends of m8 are tcp_tx registers
+Setup is the worst end at SS in ps. Hold at FF was +11.6 ps in m2, m7,
+m8 and m9. The worst ends of m8 are tcp_tx registers
 (``u_egress.tcp_tx_tdata[135]`` at +10.2 ps), the verifier's
 ``rx_length_q`` and the replay engine's state, all above the margin.
+
+3 Sign-off of the slice
+-----------------------
+
+The whole sign-off run of m8's layout (s5, ``make signoff-slice``, 48
+minutes at ``-j 6``) passed 26 checks, setup among them (+3.2 ps at SS,
+hold +8.8 ps at FF, IR drop and drc too), and failed one::
+
+    FAIL  clocks       15 of 16 items passed, 2878 s
+      fail port_skew/func/SS/core_clk: 0.041807 ns (at most 0.037035),
+      u_egress.tcp_tx_tkeep[17]$_DFFE_PP_/CLK at 0.3954, mean 0.3536;
+      5 of 1816 port registers over
+
+Sign-off holds the clock of every register on a port path within 5% of
+the period of the registers' mean arrival, and five of the delayed tcp_tx
+registers had been clocked late already. The rounds now leave alone a
+register whose clock would pass 31 ps after the mean at SS once delayed
+(the buffer's 22 ps included), which gave m9 with 32 delayed registers.

@@ -84,7 +84,7 @@ if {$level eq "seq_top"} {
     if {![regexp -line {^seq_slice,power_mw,([0-9.]+)$} [read_text $slice_report] -> slice_mw]} {
       error "ir drop: no seq_slice power_mw in $slice_report"
     }
-    set slice_power [expr {$slice_mw / 1000.0}]
+    set slice_power [format %.6f [expr {$slice_mw / 1000.0}]]
   } else {
     set slice_report $::env(SLICE_IR_REPORT)
     if {![regexp -line {^ir: seq_slice .* power ([0-9.]+) W$} [read_text $slice_report] -> slice_power]} {

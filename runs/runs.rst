@@ -30,7 +30,7 @@ seq_slice s2   1ba0ca5    sign-off       +12.3     0         +8.6      0        
 seq_slice s3   607867c    sign-off       +12.0     0         +8.6      0          0      19,878      Port slice power grid, 5
 seq_slice v1   e1d9348    GDS            +11.8     0         +10.6     0          0                  Top closure, 8
 seq_slice s4   e1d9348    sign-off       +3.2      0         +6.9      0          0      19,793      Top closure, 8
-seq_slice m1   1119631    detailed route -46.9     -0.30     +24.5     0          2,134              Port slice mends, 2
+seq_slice m1   1119631    detailed route -46.9     -0.30     --        0          2,134              Port slice mends, 2
 seq_slice m2   c08ca56    GDS            -11.0     -0.06     +11.6     0          0                  Port slice mends, 2
 seq_slice m8   8983f3e    GDS            +10.2     0         +11.6     0          0                  Port slice mends, 2
 seq_slice s5   8983f3e    sign-off       +3.2      0         +8.8      0          0      19,934      Port slice mends, 3

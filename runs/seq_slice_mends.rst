@@ -112,3 +112,38 @@ the period of the registers' mean arrival, and five of the delayed tcp_tx
 registers had been clocked late already. The rounds now leave alone a
 register whose clock would pass 31 ps after the mean at SS once delayed
 (the buffer's 22 ps included), which gave m9 with 32 delayed registers.
+
+4 The top on the mended slice
+-----------------------------
+
+The top's flow is unchanged. Run r23 was made on m8's views and r24 on
+m9's, which the layout of the top as committed comes from. The table below
+gives the flow's own figures on extracted wires.
+
+=================================== =============== ===============
+Figure                              r23 (m8 views)  r24 (m9 views)
+=================================== =============== ===============
+Placed setup at SS                  +6.0 ps         -29.85 ps
+Setup at SS, routed                 -109.2 ps       -114.6 ps
+TNS at SS, routed                   -18.59 ns       -26.86 ns
+Hold at FF, routed                  -12.7 ps        +0.7 ps
+Spread of the top's registers, SS   107.7 ps        64.6 ps
+Router violations                   0               0
+=================================== =============== ===============
+
+In r24 the placed top misses by 29.85 ps on the crossing of the core reset
+state into the ring domain (``u_reset.slice_core_rst_n_q`` to
+``u_ring.u_status_sync.meta_q``), within the specification's -37 ps for
+the placed top, and the routed top misses on the split's far stage of
+slice 3 (-114.6 ps) and its port stage (-103.6 ps). The slices are clocked
+6.6 to 25.6 ps before the top's mean at SS. In r23 hold at FF missed by
+12.7 ps on the ring and time inputs, where the eco stage's last repair
+round changed nothing; in r24 it is met.
+
+On r24's layout the top's spare check passes in its clock-tree mode
+(2,618 spares, 3.50% of 74,893 cells, every type within 19.9 um), the
+scan flush shifts all 18 chains with no wrong bit, and the project's own
+static drop check, with each slice at 168.1 mW from its whole sign-off
+run and the top's cells scaled to the top's power recorded by its run s4
+(717.7 mW in all), gives VDD 1.714% and VSS 2.200%
+against 2.5% (1.642% and 1.114% at the slices).

@@ -113,6 +113,33 @@ registers had been clocked late already. The rounds now leave alone a
 register whose clock would pass 31 ps after the mean at SS once delayed
 (the buffer's 22 ps included), which gave m9 with 32 delayed registers.
 
+The whole sign-off run of m9's layout (s6, ``make signoff-slice``, 58
+minutes at ``-j 6`` beside a CI run) gave SIGNOFF PASS, with the bench of
+the half-turn EndSeqNo cases (32c639d)::
+
+    PASS  slack        36 of 36 items passed, 1102 s
+    PASS  clocks       16 of 16 items passed, 3472 s
+    SIGNOFF PASS seq_slice: 27 passed; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults, record
+
+=================================== ================ ================
+Figure                              s4 (e1d9348)     s6 (07d4a7d)
+=================================== ================ ================
+Setup at SS                         +3.2 ps          +3.1 ps
+Hold at FF                          +6.9 ps          +9.1 ps
+Port-register skew at SS            --               34.1 ps (37.0)
+Static drop, VDD and VSS            0.444%, 0.425%   0.444%, 0.425%
+Power at the workload               168.3 mW         168.1 mW
+Mutants caught, all and control     29/30, 20/20     29/30, 20/20
+Synthesized cells                   77,657           78,088
+=================================== ================ ================
+
+Run s5's bench and coverage checks had run before the half-turn cases
+were merged, so its mutants check still drew survivor 108, which s6 and a
+mutants run of its own catch. The one survivor left is the credit bound's
+bit 3, now at seq_replay.sv:1252, which ``make proof-reserve`` proves
+equivalent.
+
 4 The top on the mended slice
 -----------------------------
 

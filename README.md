@@ -14,63 +14,61 @@ macros) that joins them.
 
 ## Status
 
-The slice is signed off: the whole sign-off run of the slice of commit
-e1d9348 (run s4, `make signoff-slice`, recorded in `runs/signoff.csv`)
-gave SIGNOFF PASS in both modes. Its figures below come from that run, and
-the top's from the flow's own reports of the CI run of commit e94ebda
-(from a clean checkout), unless a row names another run. Later commits
-change only records, documents and rows of `signoff/pending` that CI's
-checks do not act on; the slack and floorplan checks were rerun with them
-on this build and pass.
-`runs/runs.rst` lists every run and its record. The top is not signed off.
+The slice is signed off again on the mended RTL: the whole sign-off run of
+the slice of commit 07d4a7d (run s6, `make signoff-slice`, recorded in
+`runs/signoff.csv`) gave SIGNOFF PASS in both modes. Its figures below come
+from that run, and the top's from the flow's own reports of run r24 (`make
+final-top` on the same commit, with s6's slice in the build), unless a row
+names another run. The top's whole sign-off run on r24's layout (the top's run s5) had not ended at this commit, so the top is not signed off and its sign-off rows give the last finished run (s4, on the layout before the mends). Later commits change only records,
+documents and rows of `signoff/pending`, with which the slack and flat
+timing checks were rerun on this build. `runs/runs.rst` lists every run
+and its record; *Port slice mends* (`runs/seq_slice_mends.rst`) gives the
+faults, their tests and the runs of this change.
 
-The slice's grid stage now takes its V4 vias off the memories' pin edges
-and lands the counter memories' vias on 24 nm of M4. These were the two
-M4 rules (M4.S.2, M4.W.3) that the top's drc check had found inside the
-slice's layout; the slice passes its own sampled drc check, and the top's
-drc check no longer finds them (below). The top's own
-sinks of the core clock now hang below a common trunk of twelve buffers
-at the clock pin, which only the slices' pins bypass, and each slice's
-clock pin buffer stands beside its pin. On one placement this took the
-extracted setup from -157.1 to -125.8 ps at SS and TNS from -49.94 to
--26.00 ns (runs r22 and r21). The placed top now meets setup (+9.5 ps),
-and the routed top meets hold (+1.2 ps at FF) and misses setup by 125.8
-ps at SS, on the hops into slice 3's far stages and the template unit's
-responses; the router leaves no violation. The top's whole sign-off run
-on that layout (the top's run s4, with the slice's run s4 in the build)
-gives setup -110.95 ps at SS and hold -6.7 ps at FF (both listed), and
-fails its IR drop check at 8.86% (VDD) and 7.34% (VSS) at the slices'
-own supply nodes. That check feeds each slice's 240 mA into the top's
-grid at the centres of its 296 um long supply straps, one column down the
-slice's middle; a scratch estimate with the current spread along the
-straps gives VDD 1.64% and VSS 2.28% against 2.5%, worst at the core
-clock's trunk buffers. The item is listed with a reason starting 'tool:';
-no own check of the project stands in for it yet. Its drc check, on
-1,102 of 5,508 windows as on r6's layout, where it had found the slice's
-two M4 rules, now finds no marker of a judged rule, and its lvs, routing,
-clocks, electrical and levels checks pass. The records are
-`runs/seq_top_closure.rst` (Top closure, sections 7 to 9 for this
-change) and `runs/seq_top_revision.rst` (Top floorplan revision).
-Revision B is not built. Open items stand in `signoff/pending`.
+The replay now compares a request's MsgSeqNum values in sending order
+across the wrap from 999,999,999 to 0, only the first well-formed MsgType
+field can make a ResendRequest, the counter snapshots read 0 after a ring
+reset until a fresh one is in place (edge R + 24), and the snapshot no
+longer changes while the ring copies it around a core reset. Each mend has
+a test that fails on the RTL of 8246bd5. The mended slice routes clean only
+at a lower placement density (0.52), which took its tcp_tx registers away
+from their pins, so the final stage's ECO rounds now clock late those that
+`tcp_tx_tready` reaches short of the 10 ps margin, within the
+port-register skew that sign-off allows. The top's flow is unchanged; on
+the new slice it places at -29.85 ps (within the -37 ps target) and routes
+at -114.6 ps setup at SS with hold met at FF.
+
+The top's spare check now runs on its final layout in its clock-tree mode,
+and a scan flush shifts the top's final netlist through all 18 chains, both
+in CI and in `make signoff`. Sign-off's IR drop check of the top feeds each
+slice's current at the centres of its 296 um supply straps and is listed
+as a tool item; the project's own check of the top's final layout, with
+each slice at its power from its whole sign-off run, stands in for it
+(`make ir-top`, below). No ECO script or metal patch had been made on the
+earlier layouts, so none is kept for them. Revision B is not built. Open
+items stand in `signoff/pending`.
 
 | Work | State |
 |---|---|
 | Specification, interface, review table, reference model, protocol models | closed |
-| RTL of both levels at full size (`NUM_REPLAY` = 1) | closed, frozen at 8246bd5 |
+| RTL of both levels at full size (`NUM_REPLAY` = 1) | closed: frozen at 8246bd5, with the mends of ea8deee, de007f0 and 60a1f6d |
 | Testbench, twelve runs, passing at both levels; coverage and mutants pass | closed |
 | Slice placed, routed, GDS, spares, scan | closed |
-| Slice whole sign-off run | closed: SIGNOFF PASS on the slice of e1d9348 (run s4; before, 607867c) |
-| Top placed within 5% of the period | met: +9.5 ps (CI of e94ebda) |
-| Top clock tree, routing and GDS | closed in CI: common trunk, no router violation, repair on extracted wires, extracted timing (e94ebda) |
-| Top whole sign-off run | made on r21's layout (e94ebda; the top's run s4): 26 checks pass; drc finds no marker of a judged rule and failed only on its pending row, removed since; slack open (listed); ir fails at the slices' supply nodes (listed since as a tool item) |
-| Top IR drop | open: sign-off's check fails at the slices' supply nodes (8.86%), a way of loading a hardened block that is listed as a tool item; scratch estimate with the slices' current spread 1.64% / 2.28% |
+| Slice whole sign-off run | closed: SIGNOFF PASS on the slice of 07d4a7d (run s6; before the mends, e1d9348) |
+| Top placed within 5% of the period | met: -29.85 ps against -37 ps (run r24, listed) |
+| Top clock tree, routing and GDS | closed in CI: common trunk, no router violation, repair on extracted wires, extracted timing |
+| Top spares and scan flush on the final layout | closed in CI |
+| Top whole sign-off run | open: the run on r24's layout (s5) is under way; the last finished run (s4, e94ebda) passed 26 checks and failed slack and ir (both listed) |
+| Top IR drop | sign-off's check listed as a tool item; the project's own check passes (VDD 1.714%, VSS 2.200%) |
 | Top timing closure, flat timing after routing, revision B | open |
 
 ## RTL freeze
 
 The RTL is frozen at commit 8246bd5, whose last change registers the
 verified stream where it reaches the host_rx turns. After the freeze an RTL
-change needs a reason from a report, a review or a failing test. The die
+change needs a reason from a report, a review or a failing test. Four
+faults found since were mended in the slice (ea8deee, de007f0, 60a1f6d),
+each with a test that fails on the frozen RTL. The die
 is the L of the top floorplan, 808.812 um wide and 679.860 um tall, with
 the notch for the TCP offload and MAC cluster at its northeast corner from
 (387.018, 267.840) um, an area of 376,091 um2. Each slice is a rectangle
@@ -85,27 +83,27 @@ memory paths are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice setup and hold, signed off | no negative slack | +3.2 ps setup at SS, +6.9 ps hold at FF, both modes | sign-off, run s4 (e1d9348) |
-| Slice router violations, global-route overflow | 0 | 0 and 0 | `make final-slice`, CI of e94ebda |
-| Slice static IR drop | 0.5% | VDD 0.444% (3.11 mV), VSS 0.425% (2.98 mV), at a counter memory | sign-off, run s4 (e1d9348) |
-| Slice DRC, LVS, routing, equivalence, electrical | clean | pass (drc on its sample of 131 of 651 windows) | sign-off, run s4 (e1d9348) |
-| Slice power at the workload | none | 168.3 mW | sign-off, run s4 (e1d9348) |
-| Top setup, placed | WNS no worse than -37 ps | +9.5 ps | `make slack-top`, CI of e94ebda |
-| Top setup and hold, flat across the routed slices and the placed top | no negative slack | +9.5 ps setup at SS, -5.7 ps hold at FF (listed) | `make flat-timing`, CI of e94ebda |
-| Top setup and hold, routed | no negative slack | -125.8 ps setup at SS (TNS -26.00 ns, listed), hold +18.7 ps at SS and +1.2 ps at FF, on extracted wires (-165.8 ps setup on the global routes) | `make final-top`, CI of e94ebda |
-| Top setup and hold, signed off | no negative slack | -110.95 ps setup at SS (750 ends), met at TT and FF; hold -6.7 ps at FF on 76 ends from slice 1's host_rx outputs, both modes (listed) | the top's whole sign-off run s4 (e94ebda) |
-| Top static IR drop | 2.5% | sign-off: VDD 8.86% (62.1 mV), VSS 7.34% (51.4 mV) at the slices' supply nodes (listed, tool item); scratch estimate with the slices' current spread along their straps: VDD 1.64%, VSS 2.28%, at the clock trunk | the top's whole sign-off run s4 (e94ebda); runs, Top closure, section 9 |
+| Slice setup and hold, signed off | no negative slack | +3.1 ps setup at SS, +9.1 ps hold at FF, both modes | sign-off, run s6 (07d4a7d) |
+| Slice router violations, global-route overflow | 0 | 0 and 0 | `make final-slice`, run m9 (07d4a7d) |
+| Slice static IR drop | 0.5% | VDD 0.444% (3.11 mV), VSS 0.425% (2.98 mV), at a counter memory | sign-off, run s6 (07d4a7d) |
+| Slice DRC, LVS, routing, equivalence, electrical, port-register skew | clean | pass (drc on its sample of 131 of 651 windows; port-register skew 34.1 ps against 37.0 ps) | sign-off, run s6 (07d4a7d) |
+| Slice power at the workload | none | 168.1 mW | sign-off, run s6 (07d4a7d) |
+| Top setup, placed | WNS no worse than -37 ps | -29.85 ps (listed) | `make slack-top`, run r24 (07d4a7d) |
+| Top setup and hold, flat across the routed slices and the placed top | no negative slack | -29.9 ps setup at SS, -6.1 ps hold at FF (both listed) | `make flat-timing`, run r24 (07d4a7d) |
+| Top setup and hold, routed | no negative slack | -114.6 ps setup at SS (TNS -26.86 ns, listed), hold +32.4 ps at SS and +0.7 ps at FF, on extracted wires (-190.0 ps setup on the global routes) | `make final-top`, run r24 (07d4a7d) |
+| Top setup and hold, signed off | no negative slack | not yet judged on r24's layout; on the layout before the mends, -110.95 ps setup at SS and -6.7 ps hold at FF (listed) | the top's whole sign-off run s4 (e94ebda) |
+| Top static IR drop | 2.5% | own check: VDD 1.714%, VSS 2.200%, and 1.642% and 1.114% at the slices (slices at 168.1 mW each); sign-off: on the layout before the mends, VDD 8.86% and VSS 7.34% at the slices' supply nodes (listed, tool item) | `make ir-top`, run r24 (07d4a7d); the top's whole sign-off run s4 (e94ebda) |
 | Live latency, host_tx to tcpN_tx | at most 12 cycles | 10 cycles | bench `+test=workload` |
 | Host beats per cycle, each direction | 1.0 | 1.0 and 1.0 | bench `+test=workload` |
-| Cells per slice | about 66,000 | 77,657 synthesized, 1 engine | `make counts` |
-| Cells at the top | about 25,000 | 36,140 synthesized | `make counts-top` |
-| SLVT share of cells | at most 35% | 10.5% in the routed slice, 9.0% at the placed top (CI of e94ebda) | `make slvt-slice slvt-top` |
-| Slice starting utilization | 63% | 64.1% at the floorplan (listed miss), 75.7% routed | `make utilization-slice` |
-| Slice clock insertion and spread, core_clk | none | 333.3 to 413.0 ps at SS, 212.6 to 273.4 ps at FF | `make clock-tree-slice` |
-| Plain channels between slices | at most 12 um | 4.86 um | `make channels-top` |
-| Mutants caught, all modules and control | 85% and 70% | slice 29 of 30 and 20 of 20, top 29 of 30 and 20 of 20; the slice's survivor is proven equivalent, the top's is unreachable with one engine (listed) | sign-off mutants check on the bench of a0f3fb9; `make proof-reserve` |
-| RTL lines and branches covered | 90% | pass at both levels | sign-off, run s4 (e1d9348); `make ci` |
-| Spare cells, and the farthest cell from a spare of each type | at least 2% of logic cells, within 25 um | slice 3,240 (2.55% of 127,234) after routing, 17.6 um (CI of e94ebda); top 2,618 (4.52% of 57,973) at placement (run 4), 20.2 um | `make spares-slice`, `make spares-top SPARES_TOP_STAGE=5_place` |
+| Cells per slice | about 66,000 | 78,088 synthesized, 1 engine | `make counts`, run m9 |
+| Cells at the top | about 25,000 | 36,245 synthesized | `make counts-top`, run r24 |
+| SLVT share of cells | at most 35% | 9.6% in the routed slice (m9), 9.6% in the routed top (r24) | `make slvt-slice slvt-top` |
+| Slice starting utilization | 63% | 64.1% at the floorplan (listed miss), 76.4% routed (m9) | `make utilization-slice` |
+| Slice clock insertion and spread, core_clk | none | 321.9 to 391.7 ps at SS, 208.3 to 256.9 ps at FF (m9) | `make clock-tree-slice` |
+| Plain channels between slices | at most 12 um | 4.86 um (r24) | `make channels-top` |
+| Mutants caught, all modules and control | 85% and 70% | slice 29 of 30 and 20 of 20 (s6); top 29 of 30 and 20 of 20 (CI of 06c86ad); the slice's survivor is proven equivalent, the top's is unreachable with one engine (listed) | sign-off mutants check; `make proof-reserve` |
+| RTL lines and branches covered | 90% | pass at both levels | sign-off, run s6 (07d4a7d); `make ci` |
+| Spare cells, and the farthest cell from a spare of each type | at least 2% of logic cells, within 25 um | slice 3,240 (2.44% of 132,990) after routing, 17.3 um (m9); top 2,618 (3.50% of 74,893) on the final layout with its clock tree, 19.9 um (r24) | `make spares-slice spares-top` |
 
 ## Building and testing
 
@@ -119,7 +117,9 @@ bound (`make proof-reserve`); the sign-off command's lock, design, bench,
 coverage and mutants checks at both levels; the slice from synthesis
 through placement, clock tree, routing and the GDS merge, with its
 cell-count, floorplan, spare and scan checks, the four-state reset check,
-the scan flush through every chain, the equivalence proofs and the slack
+the counter snapshot watch on RTL (`make node-watch`, bound into every ring
+node, with a bad node that it must catch), the scan flush through every
+chain, the equivalence proofs and the slack
 and router checks against `signoff/pending`; the top from synthesis
 through detailed routing, the reroute, the repair on extracted wires,
 extraction and the GDS merge, with the same slack and router checks, the
@@ -127,10 +127,9 @@ spare check on the final layout and its clock tree, and the scan flush of
 the top's final netlist through all 18 chains with its bad inputs; the
 sign-off command's early checks on each level's placed design;
 and the figure scripts' tests, flat timing, utilization, SLVT shares, the
-slice's clock tree and the top's channels. It took 1 h 8 min on this
-machine from a clean checkout of e94ebda (env -i, empty HOME), beside a
-whole sign-off run of the top. `make
-model` runs the protocol models (outside CI). `make signoff` builds both
+slice's clock tree and the top's channels. It took 52 min 47 s on this
+machine from a clean checkout of 06c86ad (env -i, empty HOME), beside a
+whole sign-off run. `make model` runs the protocol models (outside CI). `make signoff` builds both
 levels and runs the whole sign-off of each, slice first, with `--record`,
 then the project's own checks and figures. Only SIGNOFF PASS from that
 command counts as signed off.

@@ -90,6 +90,7 @@ m8  8983f3e    m2, clock delay below the margin    +3.6      -43.9     -43.5    
 m9  07d4a7d    m8 within the port-register skew    +3.6      -43.9     -43.5     +8.0       0
 === ========== =================================== ========= ========= ========= ========== ==========
 
+``seq_slice_m9.png`` shows m9's layout (``make image-final-slice``).
 Setup is the worst end at SS in ps. Hold at FF was +11.6 ps in m2, m7,
 m8 and m9. The worst ends of m8 are tcp_tx registers
 (``u_egress.tcp_tx_tdata[135]`` at +10.2 ps), the verifier's
@@ -167,7 +168,8 @@ slice 3 (-114.6 ps) and its port stage (-103.6 ps). The slices are clocked
 12.7 ps on the ring and time inputs, where the eco stage's last repair
 round changed nothing; in r24 it is met.
 
-On r24's layout the top's spare check passes in its clock-tree mode
+``seq_top_r24.png`` shows r24's layout (``make image-final-top``). On
+r24's layout the top's spare check passes in its clock-tree mode
 (2,618 spares, 3.50% of 74,893 cells, every type within 19.9 um), the
 scan flush shifts all 18 chains with no wrong bit, and the project's own
 static drop check, with each slice at 168.1 mW from its whole sign-off

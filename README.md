@@ -10,7 +10,7 @@ at the SS corner as two levels: a port slice (`seq_slice`, 20 SRAM macros),
 hardened once and placed four times, and an L-shaped top (`seq_top`, 2 SRAM
 macros) that joins them.
 
-<img src="runs/seq_top_trunk.png" alt="Routed top level of run r21 with the four slices and the placement density of the top's own cells" width="420">
+<img src="runs/seq_top_r24.png" alt="Routed top level of run r24 with the four mended slices and the placement density of the top's own cells" width="420">
 
 ## Status
 

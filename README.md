@@ -127,9 +127,10 @@ spare check on the final layout and its clock tree, and the scan flush of
 the top's final netlist through all 18 chains with its bad inputs; the
 sign-off command's early checks on each level's placed design;
 and the figure scripts' tests, flat timing, utilization, SLVT shares, the
-slice's clock tree and the top's channels. It took 52 min 47 s on this
-machine from a clean checkout of 06c86ad (env -i, empty HOME), beside a
-whole sign-off run. `make model` runs the protocol models (outside CI). `make signoff` builds both
+slice's clock tree and the top's channels. It took 53 min 44 s on this
+machine from a clean checkout of 50db686 (env -i, empty HOME), beside a
+whole sign-off run, and wrote the same final layouts of both levels as
+runs m9 and r24. `make model` runs the protocol models (outside CI). `make signoff` builds both
 levels and runs the whole sign-off of each, slice first, with `--record`,
 then the project's own checks and figures. Only SIGNOFF PASS from that
 command counts as signed off.

@@ -88,6 +88,7 @@ seq_top   s4   e94ebda    sign-off       -110.95   -18.17    -6.7      0        
 seq_top   r23  8983f3e    extraction     -109.2    -18.59    -12.7     0          0                  Port slice mends, 4
 seq_top   r24  07d4a7d    extraction     -114.6    -26.86    +0.7      0          0                  Port slice mends, 4
 seq_top   ci8  50db686    GDS, extracted -114.6    -26.86    +0.7      0          0                  Port slice mends, 4
+seq_top   s5   07d4a7d    sign-off, cut  -104.4    -20.06    -5.0      0          --                 Port slice mends, 5
 ========= ==== ========== ============== ========= ========= ========= ========== ====== =========== ===============================
 
 Slice run v1 is the slice with its V4 vias off the memories' pin edges,
@@ -95,7 +96,9 @@ and s4 its whole sign-off run (SIGNOFF PASS). Slice runs m1 to m9 and s5
 are those of the mended RTL (m3 to m7 are in their record only), and top
 runs r23 and r24 the top on the views of m8 and m9; ci8 is CI's run of
 50db686 from a clean checkout, which wrote the same final layouts of both
-levels as m9 and r24 (by their DEF files); m1's figures are those
+levels as m9 and r24 (by their DEF files), and s5 the top's whole
+sign-off run on r24's layout, whose drc and seven other checks had not ended
+when it was recorded; m1's figures are those
 of the global route, where its detailed route stopped. The area of s5 is
 its cell area in um2. Top runs r13 to r20 were
 made on r12's placement, and r21 and r22 on the placement that v1's views

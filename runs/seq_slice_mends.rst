@@ -176,3 +176,40 @@ static drop check, with each slice at 168.1 mW from its whole sign-off
 run and the top's cells scaled to the top's power recorded by its run s4
 (717.7 mW in all), gives VDD 1.714% and VSS 2.200%
 against 2.5% (1.642% and 1.114% at the slices).
+
+5 The top's whole sign-off run on r24
+-------------------------------------
+
+``make signoff-top`` (``--record``, ``-j 8``, beside CI's run of 50db686)
+started on r24's layout with s6 in the build. Its drc check runs the deck
+on 1,102 of the die's 5,508 windows at about eight windows a minute, and
+the run had not ended when this record was last written. The checks that
+had ended are below::
+
+    PASS  lock, size, structure, design, equiv, rtl, bench, coverage,
+          gatesim, mutants, power, placement, grid, crossings, macros,
+          parasitics, corners
+    OPEN  ir           0 of 2 items passed, 3579 s
+      fail drop/VDD: 8.8543 % (at most 2.5), 62 mV at u_slice3
+      fail drop/VSS: 7.3311 % (at most 2.5), 51.3 mV at u_slice0
+    FAIL  electrical   7 of 13 items passed, 4174 s
+      fail slew/func/SS: 3 pins over; worst plan_930/A 0.3375 ns
+      (at most 0.32), plan_1097/A 0.3347 ns (at most 0.32)
+    OPEN  slack        33 of 36 items passed, 4176 s
+      fail setup/func/SS: -0.10442 ns, u_split.port_keep_q[10] to
+      u_split.g_far[3].payload_q[74]; 785 of 33848 endpoints miss,
+      by 20.06 ns in all
+      fail hold/func/FF: -0.004981 ns, u_slice0/host_rx_tuser[19] to
+      u_merge.g_slice[0].skid_payload_q[19]; 61 of 33857 endpoints miss
+
+The slew misses are new: two repeaters of the wire plan take their input
+over 320 ps at SS on sign-off's extraction (listed as
+``seq_top:electrical``). Setup improved from -110.95 to -104.4 ps against
+the top's run s4 on the layout before the mends, and hold from -6.7 to
+-5.0 ps. The ir check still feeds each slice at the centres
+of its straps (listed as a tool item), and gives what it gave on the
+earlier layout; the project's own check stands in for it (section 4).
+The routing, drc, lvs, clocks, sdc, constrained, exceptions and levels
+checks had not ended at 6,400 s, with 635 of the drc check's 1,102
+windows done, and the run's verdict is not known; nothing of it is in
+``runs/signoff.csv``, whose top rows are still those of run s4.

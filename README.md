@@ -19,7 +19,7 @@ the slice of commit 07d4a7d (run s6, `make signoff-slice`, recorded in
 `runs/signoff.csv`) gave SIGNOFF PASS in both modes. Its figures below come
 from that run, and the top's from the flow's own reports of run r24 (`make
 final-top` on the same commit, with s6's slice in the build), unless a row
-names another run. The top's whole sign-off run on r24's layout (the top's run s5) had not ended at this commit, so the top is not signed off and its sign-off rows give the last finished run (s4, on the layout before the mends). Later commits change only records,
+names another run. The top is not signed off. Its whole sign-off run on r24's layout (the top's run s5) had judged 20 of its checks (three more had nothing to judge) when this README was last written, and its routing, drc, lvs, clocks, sdc, constrained, exceptions and levels checks had not ended; the figures of its finished checks are given below, and it fails setup, hold and slew (all listed) and its IR drop check (a tool item). Later commits change only records,
 documents and rows of `signoff/pending`, with which the slack and flat
 timing checks were rerun on this build. `runs/runs.rst` lists every run
 and its record; *Port slice mends* (`runs/seq_slice_mends.rst`) gives the
@@ -58,7 +58,7 @@ items stand in `signoff/pending`.
 | Top placed within 5% of the period | met: -29.85 ps against -37 ps (run r24, listed) |
 | Top clock tree, routing and GDS | closed in CI: common trunk, no router violation, repair on extracted wires, extracted timing |
 | Top spares and scan flush on the final layout | closed in CI |
-| Top whole sign-off run | open: the run on r24's layout (s5) is under way; the last finished run (s4, e94ebda) passed 26 checks and failed slack and ir (both listed) |
+| Top whole sign-off run | open: the run on r24's layout (s5) had not ended; of its finished checks slack and electrical fail (listed) and the others pass; its routing, drc, lvs, clocks, sdc, constrained, exceptions and levels checks had not ended |
 | Top IR drop | sign-off's check listed as a tool item; the project's own check passes (VDD 1.714%, VSS 2.200%) |
 | Top timing closure, flat timing after routing, revision B | open |
 
@@ -91,8 +91,9 @@ memory paths are estimates.
 | Top setup, placed | WNS no worse than -37 ps | -29.85 ps (listed) | `make slack-top`, run r24 (07d4a7d) |
 | Top setup and hold, flat across the routed slices and the placed top | no negative slack | -29.9 ps setup at SS, -6.1 ps hold at FF (both listed) | `make flat-timing`, run r24 (07d4a7d) |
 | Top setup and hold, routed | no negative slack | -114.6 ps setup at SS (TNS -26.86 ns, listed), hold +32.4 ps at SS and +0.7 ps at FF, on extracted wires (-190.0 ps setup on the global routes) | `make final-top`, run r24 (07d4a7d) |
-| Top setup and hold, signed off | no negative slack | not yet judged on r24's layout; on the layout before the mends, -110.95 ps setup at SS and -6.7 ps hold at FF (listed) | the top's whole sign-off run s4 (e94ebda) |
-| Top static IR drop | 2.5% | own check: VDD 1.714%, VSS 2.200%, and 1.642% and 1.114% at the slices (slices at 168.1 mW each); sign-off: on the layout before the mends, VDD 8.86% and VSS 7.34% at the slices' supply nodes (listed, tool item) | `make ir-top`, run r24 (07d4a7d); the top's whole sign-off run s4 (e94ebda) |
+| Top setup and hold, signed off | no negative slack | -104.4 ps setup at SS (785 ends, -20.06 ns), met at TT and FF; hold -5.0 ps at FF on 61 ends from slice 0's host_rx outputs, both modes (listed) | the top's whole sign-off run s5 on r24's layout (07d4a7d) |
+| Top slew, capacitance and fanout, signed off | Liberty's and the SDC's limits | 3 pins over the 320 ps slew limit at SS (2 at TT and FF), repeater inputs of the wire plan, worst 337.5 ps (listed) | the top's whole sign-off run s5 on r24's layout (07d4a7d) |
+| Top static IR drop | 2.5% | own check: VDD 1.714%, VSS 2.200%, and 1.642% and 1.114% at the slices (slices at 168.1 mW each); sign-off: VDD 8.85% and VSS 7.33% at the slices' supply nodes (listed, tool item) | `make ir-top`, run r24 (07d4a7d); the top's whole sign-off run s5 on r24's layout |
 | Live latency, host_tx to tcpN_tx | at most 12 cycles | 10 cycles | bench `+test=workload` |
 | Host beats per cycle, each direction | 1.0 | 1.0 and 1.0 | bench `+test=workload` |
 | Cells per slice | about 66,000 | 78,088 synthesized, 1 engine | `make counts`, run m9 |

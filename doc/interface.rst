@@ -178,8 +178,8 @@ one, wrapping from 999,999,999 to 0.
 
 The SendingTime written is the formatter's value in the cycle in which the
 message's first beat enters the slice's stamper. At the slice's ports this
-is the ``time_bcd`` value at the edge before the one that takes the first
-beat at ``host_tx_``. That value is ``time_ns``
+is the ``time_bcd`` value at the second edge before the one that takes the
+first beat at ``host_tx_``. That value is ``time_ns``
 plus the formatter's own latency, truncated to the microsecond, and lies
 within 100 ns of ``time_ns`` in that cycle. A first beat accepted at
 ``host_tx_`` can wait in the top's stages while the slice holds its input
@@ -522,8 +522,10 @@ Back-to-back messages of one session            consecutive MsgSeqNum, no bubble
 Counter set, then a message of the session      the message takes the set value (bypass)
 at once
 Counter set and inbound messages of the         the new expected value applies to every message whose first
-session                                         beat reaches the slice 16 cycles or more after the counter
-                                                set's beat was taken. Closer ones are free.
+session                                         beat reaches the slice 16 cycles or more after the slice took
+                                                the counter set's beat. At the top that beat can wait in the
+                                                split while the slice holds its input back (section 4.2).
+                                                Closer ones are free.
 Live write and replay read on one bank          the write takes the bank. The read is granted in a later cycle.
 Two engines read the ring or the index          one grant per cycle, round robin
 Index write and an engine's index read on one   the write takes the macro. The read is granted in a later cycle.

@@ -32,25 +32,22 @@ rerun with the final rows. `runs/runs.rst` lists every run and its record;
 *Port slice mends* (`runs/seq_slice_mends.rst`) gives the faults, their
 tests and the runs of this change.
 
-The replay now compares a request's MsgSeqNum values in sending order
+The slice's replay compares a request's MsgSeqNum values in sending order
 across the wrap from 999,999,999 to 0, only the first well-formed MsgType
 field can make a ResendRequest, the counter snapshots read 0 after a ring
-reset until a fresh one is in place (edge R + 24), and the snapshot no
-longer changes while the ring copies it around a core reset. Each mend has
-a test that fails on the RTL of 8246bd5. The mended slice routes clean only
-at a lower placement density (0.52), which took its tcp_tx registers away
-from their pins, so the final stage's ECO rounds now clock late those that
-`tcp_tx_tready` reaches short of the 10 ps margin, within the
-port-register skew that sign-off allows. On the new slice the top places
-at -29.85 ps (within the -37 ps target). Its repair on extracted wires now
-aims hold at 20 ps, not 10, since sign-off's extraction clocks the top's
-far registers up to 15.7 ps later at FF than the flow's: that took
-sign-off's hold from -5.0 ps on 61 ends (run s5, on r24's layout) to
--0.254 ps on one end. The routed top misses setup by 116.0 ps at SS in the
+reset until a fresh one is in place (edge R + 24), and the snapshot stays
+fixed while the ring copies it around a core reset. The slice routes clean
+at a placement density of 0.52, and its final stage's ECO rounds clock late
+the tcp_tx registers that `tcp_tx_tready` reaches short of the 10 ps
+margin, within the port-register skew that sign-off allows. The top places
+at -29.85 ps (within the -37 ps target). Its repair on extracted wires aims
+hold at 20 ps, since sign-off's extraction clocks the top's far registers
+up to 15.7 ps later at FF than the flow's; sign-off's hold misses by
+0.254 ps on one end. The routed top misses setup by 116.0 ps at SS in the
 flow and by 105.3 ps in sign-off, on the split's hops of about 700 um from
 the west band.
 
-The top's spare check now runs on its final layout in its clock-tree mode,
+The top's spare check runs on its final layout in its clock-tree mode,
 and a scan flush shifts the top's final netlist through all 18 chains, both
 in CI and in `make signoff`. Sign-off's IR drop check of the top feeds each
 slice's current at the centres of its 296 um supply straps and is listed
@@ -78,9 +75,9 @@ items stand in `signoff/pending`.
 
 The RTL is frozen at commit 8246bd5, whose last change registers the
 verified stream where it reaches the host_rx turns. After the freeze an RTL
-change needs a reason from a report, a review or a failing test. Four
-faults found since were mended in the slice (ea8deee, de007f0, 60a1f6d),
-each with a test that fails on the frozen RTL. The die
+change needs a reason from a report, a review or a failing test. The
+slice's RTL is the frozen one with the changes of ea8deee, de007f0 and
+60a1f6d. The die
 is the L of the top floorplan, 808.812 um wide and 679.860 um tall, with
 the notch for the TCP offload and MAC cluster at its northeast corner from
 (387.018, 267.840) um, an area of 376,091 um2. Each slice is a rectangle

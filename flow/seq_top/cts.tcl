@@ -4,6 +4,7 @@
 
 source flow/seq_top/setup.tcl
 source flow/seq_top/reports.tcl
+source flow/seq_top/wire_plan.tcl
 
 # Corners
 # SS and FF, each with the slice view of its own corner, whose clock pins
@@ -265,6 +266,8 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup
+plan_hops hop_cts
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -35,6 +35,7 @@ repair_design -max_wire_length $wire_limit
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+plan_hops hop_place
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -11,6 +11,7 @@ lassign [dict get $stages $route_stage] previous_stage this_stage
 
 source flow/seq_top/setup.tcl
 source flow/seq_top/reports.tcl
+source flow/seq_top/wire_plan.tcl
 
 # Slow and fast corners, each with its own slice view
 foreach lib [cell_libs FF] {
@@ -73,6 +74,7 @@ if {$route_stage eq "groute"} {
   global_route -start_incremental
   repair_design -max_wire_length $wire_limit
   repair_timing -setup
+  plan_hops hop_groute
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
   check_placement -verbose
@@ -249,6 +251,13 @@ if {$route_stage eq "final"} {
   # The router's own check on the filled layout
   detailed_route -check_only -output_drc $build_dir/6_final_drc.rpt {*}$route_args
   puts "final: [detailed_route_num_drvs] violations left by the router"
+
+  # Long hops left by the repair on extracted wires, which plans none anew
+  set hops [plan_long_hops]
+  foreach entry $hops {
+    puts "final: long hop [[lindex $entry 0] getName]"
+  }
+  puts "final: [llength $hops] long hops of $hop_limit um or more"
 
   # Extraction refuses a layout with shorts. The layout and its GDS then
   # stand without timing on extracted wires, and the final slack check

@@ -55,7 +55,7 @@ $(TOP)/5_place.odb: $(TOP)/5_place.hash | $(TOP)/5_1_global.odb
 # ===========================================================================
 # Each stage starts from the database of the one before and reads the
 # slice's SS and FF views.
-TOP_ROUTE_SETUP := $(TOP_SETUP) flow/seq_top/reports.tcl
+TOP_ROUTE_SETUP := $(TOP_SETUP) flow/seq_top/reports.tcl flow/seq_top/wire_plan.tcl scripts/wire_plan.py
 TOP_VIEWS       := $(SLICE)/views/seq_slice_ss.lib $(SLICE)/views/seq_slice_ff.lib
 
 $(TOP)/6_1_cts.hash: $(TOP)/5_place.hash $(SLICE)/views/seq_slice_ff.hash flow/seq_top/cts.tcl $(TOP_ROUTE_SETUP) FORCE

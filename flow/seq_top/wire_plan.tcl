@@ -148,13 +148,16 @@ proc plan_repeaters {nets master spacing prefix} {
   return $made
 }
 
-# The signal nets with one driver, at most plan_fanout loads and no clock
-# pin, whose pins span over plan_length. Output ports stay on the driver's
-# net.
-proc plan_long_nets {} {
+# The signal nets that a plan may take: one driver, at most plan_fanout
+# loads and no clock pin, as lists of the net, its driver's place and its
+# loads. Output ports stay on the driver's net. Once repair has run
+# (settled 1), nets under dont_touch and the spares' tie nets are left out
+# too.
+proc plan_candidates {settled} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    if {$settled && [$net isDoNotTouch]} continue
     set sinks {}
     set clock 0
     foreach iterm [$net getITerms] {
@@ -164,19 +167,74 @@ proc plan_long_nets {} {
       }
       if {[$iterm isInputSignal]} {
         lappend sinks $iterm
+      } elseif {$settled && [$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set clock 1
+        break
       }
     }
     if {$clock || [llength $sinks] == 0 || [llength $sinks] > $::plan_fanout} continue
     set driver [plan_driver $net]
     if {$driver eq {}} continue
+    lappend nets [list $net $driver $sinks]
+  }
+  return $nets
+}
+
+# The candidates whose pins span over plan_length um (half perimeter)
+proc plan_long_nets {} {
+  set nets {}
+  foreach entry [plan_candidates 0] {
+    lassign $entry net driver sinks
     set points [concat [list $driver] [lmap iterm $sinks { plan_iterm_xy $iterm }]]
     set xs [lmap point $points { lindex $point 0 }]
     set ys [lmap point $points { lindex $point 1 }]
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$span >= $::plan_length} {
-      lappend nets [list $net $driver $sinks]
+      lappend nets $entry
     }
   }
   return $nets
+}
+
+# Long hops
+# Timing repair takes planned repeaters off a net and buffers it again on a
+# Steiner tree, which may cross a slice. No repeater can stand over a slice,
+# so legalization leaves such a net one hop from edge to edge: on run r27
+# eight hops of 309 to 323 um ran along the edges of slices 0 and 3, whose
+# far ends sign-off's extraction put at up to 338 ps of slew at SS against
+# the 320 ps limit, and the flow's own at about 210 ps. The candidates with
+# a load hop_limit um or more from their driver (Manhattan distance between
+# the pins) are the long hops.
+proc plan_long_hops {} {
+  set nets {}
+  foreach entry [plan_candidates 1] {
+    lassign $entry net driver sinks
+    lassign $driver driver_x driver_y
+    set far 0.0
+    foreach iterm $sinks {
+      lassign [plan_iterm_xy $iterm] x y
+      set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$far >= $::hop_limit} {
+      lappend nets $entry
+    }
+  }
+  return $nets
+}
+
+# Each long hop is planned anew along the free bands, its repeaters named
+# PREFIX_N, and the placement legalized. Returns the count of hops planned.
+proc plan_hops {prefix} {
+  set hops [plan_long_hops]
+  foreach entry $hops {
+    lassign $entry net driver sinks
+    puts [format "wire_plan: long hop %s from (%.1f, %.1f), %d loads" [$net getName] {*}$driver [llength $sinks]]
+  }
+  if {[llength $hops] > 0} {
+    plan_repeaters $hops $::plan_buffer $::plan_spacing $prefix
+    detailed_placement
+  }
+  puts "wire_plan: $prefix: [llength $hops] long hops planned anew"
+  return [llength $hops]
 }

@@ -144,16 +144,17 @@ lappend fences [fence slice3_far_stages [list $far_left $core_foot $far_right $l
 # stand in the west band beside the host ports. Left free, the placer drew
 # them to the middle of the L, into the bus channel below the exchange ports
 # and the strips along the slices.
-# The register ring's root stands there too, beside the ring ports, the
-# slices' ring pins (all on their west edges but slice 3's) and the core
-# state that it synchronizes. Left free, it stood in the bus channel east of
-# slice 0 (run r27): its chain into slice 0 then ran round the slices or in
-# one hop over slice 0's edge, and the core reset state's crossing into its
-# status synchronizer, bounded by one core period, took 1,280 um round the
-# slices.
+# The register ring's status synchronizer stands there too, beside the
+# core state that it takes in (the core reset state and the time unit's
+# valid flag), so that the crossing meets its bound of one core period.
+# Left free, it stood with the rest of the ring root in the bus channel east
+# of slice 0 (run r27), 1,280 um round the slices from the reset control.
+# The rest of the ring root stays free: with all of it fenced here (run
+# r28), the skew step delayed 16 leaves, the split's port registers among
+# them, and hold at those registers missed by 51.8 ps at FF after routing.
 set host_right [expr {[lindex $slice_box(0) 0] - $stage_depth}]
 lappend fences [fence host_units [list $core_left $core_foot $host_right $core_top] \
-  [lmap unit [concat $stage_units u_reset u_ring] { string cat $unit . }]]
+  [concat [lmap unit [concat $stage_units u_reset] { string cat $unit . }] u_ring.u_status_sync.]]
 
 # ===========================================================================
 # Placement

@@ -180,8 +180,9 @@ the last stage of its core reset             height                         slic
                                                                             to (452.03, 262.98)
 Slice 3's far stages (``g_far[3]``) and the  south band, from the centre    (228.07, 2.16) to
 first stage of its core reset                of slice 2 to slice 3          (452.03, 60.48)
-The rest of the four units and the reset     west band, west of the stage   (2.16, 2.16) to
-control                                      columns                        (53.76, 677.70)
+The rest of the four units, the reset        west band, west of the stage   (2.16, 2.16) to
+control and the ring root's status           columns                        (53.76, 677.70)
+synchronizer
 ============================================ ============================== ==========================
 
 A slice's stages hold about 1,770 registers and clock gates and 2,500
@@ -193,6 +194,13 @@ notch. The route from the west band down and along the south band and up
 the bus channel to the slice's west edge is about 900 um, and the far
 stages' fence spans the south band below the channel and the east half of
 slice 2.
+
+The ring root's status synchronizer stands in the west band beside the
+core reset state and the time unit's flag that it takes into the ring
+domain; the rest of the ring root is placed freely. No repeater can stand
+over a slice, a memory or a plain channel, so no net may cross one in a
+single hop: after each setup repair the flow plans anew along the bands
+any net with a load 150 um or more from its driver across such an area.
 
 4 Pins
 ------

@@ -257,7 +257,7 @@ if {$route_stage eq "final"} {
   foreach entry $hops {
     puts "final: long hop [[lindex $entry 0] getName]"
   }
-  puts "final: [llength $hops] long hops of $hop_limit um or more"
+  puts "final: [llength $hops] long hops of $hop_limit um or more across a slice, memory or channel"
 
   # Extraction refuses a layout with shorts. The layout and its GDS then
   # stand without timing on extracted wires, and the final slack check

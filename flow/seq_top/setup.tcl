@@ -148,5 +148,7 @@ set plan_clearance 1.0
 set plan_capacity  40
 set plan_buffer    BUFx8_ASAP7_75t_SL
 # After each stage's setup repair, a net with a load hop_limit um or more
-# from its driver is planned anew (wire_plan.tcl, long hops).
+# from its driver, across a slice, memory or channel, is planned anew
+# (wire_plan.tcl, long hops).
 set hop_limit      150
+set hop_edge       2.16

@@ -53,23 +53,30 @@ proc plan_driver {net} {
 
 # The free area: rows, less blocks, plain channels and the strip between
 # slice 3 and the notch, none of which takes a run of repeaters
-proc plan_write_area {stream} {
+proc plan_area_lines {} {
   set block [ord::get_db_block]
-  puts $stream "core [plan_box [$block getCoreArea]]"
+  set lines [list "core [plan_box [$block getCoreArea]]"]
   foreach row [$block getRows] {
-    puts $stream "row [plan_box [$row getBBox]]"
+    lappend lines "row [plan_box [$row getBBox]]"
   }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-      puts $stream "block [plan_box [$inst getBBox]]"
+      lappend lines "block [plan_box [$inst getBBox]]"
     }
   }
   foreach channel [plain_channels] {
-    puts $stream "block [lmap value $channel { plan_um $value }]"
+    lappend lines "block [lmap value $channel { plan_um $value }]"
   }
   set slice3 [[$block findInst u_slice3] getBBox]
   set strip  [expr {[$slice3 yMax] + round($::slice_grid * [$block getDbUnitsPerMicron])}]
-  puts $stream "block [plan_um [$slice3 xMin]] [plan_um [$slice3 yMax]] [plan_um [$slice3 xMax]] [plan_um $strip]"
+  lappend lines "block [plan_um [$slice3 xMin]] [plan_um [$slice3 yMax]] [plan_um [$slice3 xMax]] [plan_um $strip]"
+  return $lines
+}
+
+proc plan_write_area {stream} {
+  foreach line [plan_area_lines] {
+    puts $stream $line
+  }
 }
 
 # Plans repeaters of cell master on each net of nets, each a list of the
@@ -203,20 +210,52 @@ proc plan_long_nets {} {
 # so legalization leaves such a net one hop from edge to edge: on run r27
 # eight hops of 309 to 323 um ran along the edges of slices 0 and 3, whose
 # far ends sign-off's extraction put at up to 338 ps of slew at SS against
-# the 320 ps limit, and the flow's own at about 210 ps. The candidates with
-# a load hop_limit um or more from their driver (Manhattan distance between
-# the pins) are the long hops.
+# the 320 ps limit, and the flow's own at about 210 ps. A long hop is a
+# candidate with a load hop_limit um or more from its driver (Manhattan
+# distance between the pins) whose box with that load spans an area that
+# takes no repeater from side to side, within hop_edge um of it (a hop
+# along the die's edge beside a slice runs just outside the slice). A long wire within the bands is left to design
+# repair, which buffers it where it runs: planning those anew as well (run
+# r29) put 129 more nets through the corner of the west and south bands,
+# where the router then left 16 violations.
+
+# Areas that take no repeater, as boxes in um
+proc plan_blocked_boxes {} {
+  set boxes {}
+  foreach line [plan_area_lines] {
+    if {[lindex $line 0] eq "block"} {
+      lappend boxes [lrange $line 1 4]
+    }
+  }
+  return $boxes
+}
+
 proc plan_long_hops {} {
+  set blocked [plan_blocked_boxes]
   set nets {}
   foreach entry [plan_candidates 1] {
     lassign $entry net driver sinks
     lassign $driver driver_x driver_y
-    set far 0.0
+    set long 0
     foreach iterm $sinks {
       lassign [plan_iterm_xy $iterm] x y
-      set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+      if {abs($x - $driver_x) + abs($y - $driver_y) < $::hop_limit} continue
+      set x1 [expr {min($x, $driver_x)}]
+      set x2 [expr {max($x, $driver_x)}]
+      set y1 [expr {min($y, $driver_y)}]
+      set y2 [expr {max($y, $driver_y)}]
+      foreach box $blocked {
+        lassign $box bx1 by1 bx2 by2
+        set across [expr {$x1 <= $bx1 && $x2 >= $bx2 && $y2 >= $by1 - $::hop_edge && $y1 <= $by2 + $::hop_edge}]
+        set along  [expr {$y1 <= $by1 && $y2 >= $by2 && $x2 >= $bx1 - $::hop_edge && $x1 <= $bx2 + $::hop_edge}]
+        if {$across || $along} {
+          set long 1
+          break
+        }
+      }
+      if {$long} break
     }
-    if {$far >= $::hop_limit} {
+    if {$long} {
       lappend nets $entry
     }
   }

@@ -95,6 +95,14 @@ seq_top   r27  9defeec    extraction     -116.0    -24.35    +0.7      0        
 seq_top   ci9  9defeec    GDS, extracted -116.0    -24.35    +0.7      0          0                  Port slice mends, 6
 seq_top   s6   9defeec    sign-off       -105.3    -17.53    -0.254    0          0      11,002      Port slice mends, 7
 seq_top   ci10 1e7298c    GDS, extracted -116.0    -24.35    +0.7      0          0                  Port slice mends, 7
+seq_top   r28  4b8103e    extraction     -124.5    --        -51.8     0          --                 Port slice mends, 8
+seq_top   r29  6b47530    detailed route not timed not timed not timed 0          16                 Port slice mends, 8
+seq_top   r30  53d94bb    extraction     -197.7    -77.31    -3.3      0          0                  Port slice mends, 8
+seq_top   r32  53d94bb    GDS, extracted -197.7    -77.31    -3.3      0          0                  Port slice mends, 8
+seq_top   r33  working    detailed route not timed not timed not timed 0          340460             Port slice mends, 8
+seq_top   r34  working    detailed route not timed not timed not timed 0          0                  Port slice mends, 8
+seq_top   r35  4250616    GDS, extracted -197.7    -77.47    -3.3      0          0                  Port slice mends, 8
+seq_top   q35  4250616    sign-off, cut  -189.6    -63.12    -3.8      0          --                 Port slice mends, 8
 ========= ==== ========== ============== ========= ========= ========= ========== ====== =========== ===============================
 
 Slice run v1 is the slice with its V4 vias off the memories' pin edges,
@@ -112,7 +120,17 @@ both levels as m9 and r27, and s6 the top's whole sign-off run on r27's
 layout (SIGNOFF OPEN, every open check listed), whose area is its cell
 area in um2; ci10 is CI's run of 1e7298c, the commit that recorded s6,
 from a clean checkout (CI PASS in 54 min 16 s, the same final layouts as
-m9 and r27); m1's figures are those
+m9 and r27). Top runs r28, r29 and r30 are the flow as committed at
+4b8103e, 6b47530 and 53d94bb, on m9's views, and r32 is 53d94bb built
+again from an empty build folder, slice and top at once (``make -j2
+final-top views-slice``, 3,157 s), whose slice gave m9's final figures
+and whose top gave r30's to the tenth of a picosecond; a rebuild between
+them, whose build folder was lost before its figures were read, decided
+nothing and is not listed. Top runs r33 and r34 are trials from r32's
+clock tree on the layers of the long nets, and r35 the flow as committed
+at 4250616, from r32's clock tree; q35 is sign-off's slack and
+electrical checks alone on r35's layout (``signoff run --only
+slack,electrical``, 2,017 s), whose other checks were not run. m1's figures are those
 of the global route, where its detailed route stopped. The area of s5 is
 its cell area in um2. Top runs r13 to r20 were
 made on r12's placement, and r21 and r22 on the placement that v1's views

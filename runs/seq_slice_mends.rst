@@ -326,3 +326,89 @@ routed top that delays that input, or a hold margin that follows the
 input ports' spread, would close it; neither was made here, since the
 top's setup and slew misses stand in any case and a changed layout needs
 another whole run of about 2.7 hours.
+
+8 The long hops and the reset state's crossing (r28 to r35)
+-----------------------------------------------------------
+
+The top's whole sign-off run s6 on r27 found three pins over the 320 ps
+slew limit, the far ends of single repeater hops of 309 to 324 um over a
+slice, and flat timing of r24's placed top missed setup by 29.9 ps from
+``u_reset.slice_core_rst_n_q`` to ``u_ring.u_status_sync.meta_q``, the
+crossing of the core reset state into the ring domain, bounded by one
+core period. The flow runs below are the top's alone, on m9's views, at
+eight threads; flat timing is ``make flat-timing`` on each placed top.
+
+- r28 (4b8103e): the ring root fenced in the west band beside the core
+  state it synchronizes, and every net with a load 150 um or more from its
+  driver planned anew along the bands after the setup repairs of
+  placement, clock tree and global route. Placed +21.59 ps at SS; flat
+  timing +8.1 ps setup and -7.1 ps hold at FF. The clock tree stage's
+  skew step then delayed 16 leaves, the split's port registers among
+  them, and the routed top missed hold by 51.8 ps at FF at those
+  registers (setup -124.5 ps).
+- r29 (6b47530): only the status synchronizer fenced there. Placed
+  +24.37 ps; flat timing +11.1 ps and -6.1 ps; the tree stage put one skew
+  buffer on one leaf. Planning every net of 150 um anew took 140 and 129
+  wires within the bands through the corner of the west and south bands,
+  where the router left 16 violations.
+- r30 (53d94bb): a long hop is a net whose box with its far load spans an
+  area that takes no repeater from side to side; on r27's layout these
+  are exactly its eight hops. Placed +24.51 ps; flat timing +10.1 ps setup
+  and -6.3 ps hold at FF (listed); placement planned 1 hop anew and the
+  tree stage 6; the router's 22 violations went in the reroute's first
+  round; the final stage lists no long hop. Routed: setup -197.7 ps at SS
+  (TNS -77.31 ns), hold -3.3 ps at FF.
+- r32: 53d94bb again from an empty build folder, the same figures as r30.
+
+r32's final stage, unlike its eco stage's last round, put 8 pins over the
+slew limit at SS on its own extraction, worst ``plan_994/A`` at 651.4 ps
+and ``load_slew19923/A`` at 404.1 ps. The eco stage had ended with its
+five rounds spent and 9 pins at or over a limit. The nets behind those
+pins run along the south band in long runs of M2 and M3: ``plan_993_net``
+94 um of M2 and 72 um of M3, ``plan_542_net`` 112 um of M2 where its
+guide runs 115 um on M4. The same drawing explains the routed setup miss.
+Read in a scratch session from r32's databases (the script is not
+committed), the worst path, ``u_split.port_data_q[244]`` to
+``u_split.g_far[3].payload_q[340]``, takes 426 ps from the register's
+output to the far register's input at the clock tree stage (placement
+estimate), 540 ps on the global routes and 732 ps on the extracted
+detailed routes, with its cells where they stood; its wire from ``load_slew20420`` to ``rebuffer24302`` (125 um)
+grows from 25 ps to 85 ps, with 68.5 um of M2 where the guide runs
+128 um on M6. The two register groups are clocked at 746 to 755 ps and
+732 to 750 ps at SS (mean of early and late), so the skew between them
+is small; the launch at 801.8 ps and capture at 684.4 ps of the path
+report come mostly from the 5% derates on about 750 ps of tree, of
+which the reconvergence credit gives back 46.1 ps. M2 has 2.4 times M5's
+resistance per um and M3 1.9 times, and placement and repair estimate
+every signal on M5.
+
+Two trials from r32's clock tree, not kept:
+
+- r33: each signal net with a load 80 um or more from its driver (9,793
+  nets) kept to M4 to M7 (``set_net_routing -layers``) before global
+  routing. The router left 340,460 violations, and three reroute rounds
+  328,613. With 120 um (2,602 nets, 6 threads) it left 40,857.
+- r34: the router without timing (``-no_timing``). It routed clean, but
+  drew the same nets with more M2 (``net20418`` 110 um), and was stopped
+  after the reroute.
+
+r35 (4250616) gives the eco stage's repair its added rounds, which turn
+on the limits and try late long nets again on faster layers. The rounds
+ended with no pin at or over a limit after round 5, and the final stage
+finds none over the slew limit; the faster-layer rounds (846 nets) were
+undone, since they brought violations and pins over limits. Routed:
+setup -197.7 ps at SS (TNS -77.47 ns), hold -3.3 ps at FF, no router
+violation, 2,479 s from floorplan to GDS. ``seq_top_r35.png`` shows its
+layout (``make image-final-top``).
+
+Sign-off's slack and electrical checks alone on r35's layout (run q35,
+``signoff run --only slack,electrical -j 8``, 2,017 s) pass every
+electrical item, in both modes at SS, TT and FF, and report the row
+``seq_top:electrical`` as one to remove; ``seq_top_signoff_q35.txt`` is an
+excerpt. Setup misses by 189.6 ps at SS on 1,174 ends (-63.12 ns), the
+split's port stage into slice 3's far stage, and by 39.8 ps at TT on 9
+ends; hold by 3.8 ps at FF on 23 ends, from ``host_tx_tuser[41]`` to
+``u_split.accept_route_q[0]``. The crossing of the core reset state into
+``u_ring.u_status_sync`` takes about 0.11 ns against its bound of one
+core period. The top's whole sign-off run was not made on r35; its other
+checks, among them drc, lvs and ir, stand as s6 left them on r27.

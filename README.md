@@ -10,25 +10,25 @@ at the SS corner as two levels: a port slice (`seq_slice`, 20 SRAM macros),
 hardened once and placed four times, and an L-shaped top (`seq_top`, 2 SRAM
 macros) that joins them.
 
-<img src="runs/seq_top_r27.png" alt="Routed top level of run r27 with the four mended slices and the placement density of the top's own cells" width="420">
+<img src="runs/seq_top_r35.png" alt="Routed top level of run r35 with the four mended slices and the placement density of the top's own cells" width="420">
 
 ## Status
 
 The slice is signed off again on the mended RTL: the whole sign-off run of
 the slice of commit 07d4a7d (run s6, `make signoff-slice`, recorded in
 `runs/signoff.csv`) gave SIGNOFF PASS in both modes. The top is not signed
-off: its whole sign-off run on the layout of run r27 (the top's run s6,
-`make signoff-top` at 9defeec with the slice's s6 in the build, recorded in
-`runs/signoff.csv`) ended SIGNOFF OPEN, with 26 checks passed and slack,
-electrical and ir open, each on a listed row: setup misses by 105.3 ps at
-SS, hold by 0.254 ps on one input at FF, three repeater inputs exceed the
-slew limit, and the ir check is a tool item. The figures below come from
-those runs and from the flow's own reports of r27 (`make final-top` at
-9defeec), unless a row names another run; the slice's layout is m9's, of
-07d4a7d, which later commits do not change. Commits after 9defeec change
-only records, documents, rows of `signoff/pending`, the top's clock-tree
-figure and the list of `make signoff`'s steps; the slack checks were
-rerun with the final rows. `runs/runs.rst` lists every run and its record;
+off. Its layout is that of run r35 (`make final-top` at 4250616). On it,
+sign-off's slack and electrical checks alone (run q35, `signoff run
+--only slack,electrical`) pass every electrical item at SS, TT and FF in
+both modes, and leave slack open: setup misses by 189.6 ps at SS and by
+39.8 ps at TT, and hold by 3.8 ps at FF on 23 ends, each on a listed row.
+The top's whole sign-off run was not made on r35; the last one, s6 on the
+layout of r27 (9defeec), passed 26 checks, among them drc, lvs, routing,
+crossings and clocks, and those checks have not been run on r35. The
+figures below come from r35 and q35 unless a row names another run; the
+slice's layout is m9's, of 07d4a7d, which later commits do not change.
+Commits after 4250616 change only records, documents and rows of
+`signoff/pending`. `runs/runs.rst` lists every run and its record;
 *Port slice mends* (`runs/seq_slice_mends.rst`) gives the faults, their
 tests and the runs of this change.
 
@@ -40,22 +40,27 @@ fixed while the ring copies it around a core reset. The slice routes clean
 at a placement density of 0.52, and its final stage's ECO rounds clock late
 the tcp_tx registers that `tcp_tx_tready` reaches short of the 10 ps
 margin, within the port-register skew that sign-off allows. The top places
-at -29.85 ps (within the -37 ps target). Its repair on extracted wires aims
-hold at 20 ps, since sign-off's extraction clocks the top's far registers
-up to 15.7 ps later at FF than the flow's; sign-off's hold misses by
-0.254 ps on one end. The routed top misses setup by 116.0 ps at SS in the
-flow and by 105.3 ps in sign-off, on the split's hops of about 700 um from
-the west band.
+at +24.51 ps. The status synchronizer of the ring root stands in the west
+band's fence beside the core reset state that it takes in, and nets that
+repair leaves as one hop across a slice, memory or channel are planned
+anew along the bands; the final stage finds none. The repair on extracted
+wires runs its added rounds for limits, and no pin exceeds the slew
+limit. Its hold aim is 20 ps, since sign-off's extraction clocks the
+top's far registers later at FF than the flow's. The routed top misses
+setup by 197.7 ps at SS in the flow and by 189.6 ps in sign-off, on the
+split's port stage into slice 3's far stage, whose nets along the south
+band the router draws in long runs of M2 and M3 where their global routes
+run on M4 and M6.
 
 The top's spare check runs on its final layout in its clock-tree mode,
 and a scan flush shifts the top's final netlist through all 18 chains, both
 in CI and in `make signoff`. Sign-off's IR drop check of the top feeds each
 slice's current at the centres of its 296 um supply straps and is listed
-as a tool item; the project's own check of the top's final layout, with
-each slice at its power from its whole sign-off run, stands in for it
-(`make ir-top`, below). No ECO script or metal patch had been made on the
-earlier layouts, so none is kept for them. Revision B is not built. Open
-items stand in `signoff/pending`.
+as a tool item (not run again on r35); the project's own check of the
+top's final layout, with each slice at its power from its whole sign-off
+run, stands in for it (`make ir-top`, below). No ECO script or metal patch
+has been made on any layout, so none is kept. Revision B is not built.
+Open items stand in `signoff/pending`.
 
 | Work | State |
 |---|---|
@@ -64,11 +69,11 @@ items stand in `signoff/pending`.
 | Testbench, twelve runs, passing at both levels; coverage and mutants pass | closed |
 | Slice placed, routed, GDS, spares, scan | closed |
 | Slice whole sign-off run | closed: SIGNOFF PASS on the slice of 07d4a7d (run s6; before the mends, e1d9348) |
-| Top placed within 5% of the period | met: -29.85 ps against -37 ps (run r24, whose placement r27 shares; listed) |
+| Top placed within 5% of the period | met: +24.51 ps (run r30, whose placement r32 and r35 share) |
 | Top clock tree, routing and GDS | closed in CI: common trunk, no router violation, repair on extracted wires, extracted timing |
 | Top spares and scan flush on the final layout | closed in CI |
-| Top whole sign-off run | open: SIGNOFF OPEN on r27's layout (run s6), 26 checks passed, slack, electrical and ir listed |
-| Top IR drop | sign-off's check listed as a tool item; the project's own check passes (VDD 1.714%, VSS 2.200%) |
+| Top whole sign-off run | open: on r35's layout only slack and electrical were run (q35): electrical passes, slack listed; the last whole run, s6 on r27, passed 26 checks |
+| Top IR drop | sign-off's check listed as a tool item; the project's own check passes on r35 (VDD 1.714%, VSS 2.200%) |
 | Top timing closure, flat timing after routing, revision B | open |
 
 ## RTL freeze
@@ -97,25 +102,25 @@ memory paths are estimates.
 | Slice static IR drop | 0.5% | VDD 0.444% (3.11 mV), VSS 0.425% (2.98 mV), at a counter memory | sign-off, run s6 (07d4a7d) |
 | Slice DRC, LVS, routing, equivalence, electrical, port-register skew | clean | pass (drc on its sample of 131 of 651 windows; port-register skew 34.1 ps against 37.0 ps) | sign-off, run s6 (07d4a7d) |
 | Slice power at the workload | none | 168.1 mW | sign-off, run s6 (07d4a7d) |
-| Top setup, placed | WNS no worse than -37 ps | -29.85 ps (listed) | `make slack-top`, run r24 (07d4a7d) |
-| Top setup and hold, flat across the routed slices and the placed top | no negative slack | -29.9 ps setup at SS, -6.1 ps hold at FF (both listed) | `make flat-timing`, run r24 (07d4a7d), whose placement r27 shares |
-| Top setup and hold, routed | no negative slack | -116.0 ps setup at SS (TNS -24.35 ns, listed), hold +45.1 ps at SS and +0.7 ps at FF, on extracted wires | `make final-top`, run r27 (9defeec) |
-| Top setup and hold, signed off | no negative slack | -105.3 ps setup at SS (747 ends, -17.53 ns), met at TT and FF; hold -0.254 ps at FF on one end, `host_tx_tuser[13]` to the split's port register, both modes (listed) | the top's whole sign-off run s6 on r27's layout (9defeec) |
-| Top slew, capacitance and fanout, signed off | Liberty's and the SDC's limits | 3 pins over the 320 ps slew limit at SS (2 at TT and FF), the far ends of repeater hops of about 320 um over the slices, worst 337.5 ps (listed) | the top's whole sign-off run s6 on r27's layout (9defeec) |
-| Top static IR drop | 2.5% | own check: VDD 1.714%, VSS 2.200%, and 1.642% and 1.114% at the slices (slices at 168.1 mW each); sign-off: VDD 8.85% and VSS 7.33% at the slices' supply nodes (listed, tool item) | `make ir-top`, run r27 (9defeec), with s6's power; the top's whole sign-off run s6 on r27's layout |
-| Top DRC, LVS, routing, equivalence, crossings, clocks, constraints | clean | pass (drc on its sample of 1,102 of the die's 5,508 windows; lvs traced to the cells' and the slices' pins) | the top's whole sign-off run s6 on r27's layout (9defeec) |
-| Top power at the workload | none | 717.3 mW, each slice at 168.1 mW | the top's whole sign-off run s6 on r27's layout (9defeec) |
+| Top setup, placed | WNS no worse than -37 ps | +24.51 ps | `make slack-top`, run r35 (4250616), the placement of r30 |
+| Top setup and hold, flat across the routed slices and the placed top | no negative slack | +10.1 ps setup at SS, -6.3 ps hold at FF (listed) | `make flat-timing`, run r35 (4250616), the placement of r30 |
+| Top setup and hold, routed | no negative slack | -197.7 ps setup at SS (TNS -77.47 ns, listed), hold +36.0 ps at SS and -3.3 ps at FF (listed), on extracted wires | `make final-top`, run r35 (4250616) |
+| Top setup and hold, signed off | no negative slack | -189.6 ps setup at SS (1,174 ends, -63.12 ns), -39.8 ps at TT (9 ends), met at FF; hold -3.8 ps at FF on 23 ends, `host_tx_tuser[41]` to the split's route register, both modes (listed) | sign-off's slack check, run q35 on r35's layout (4250616) |
+| Top slew, capacitance and fanout, signed off | Liberty's and the SDC's limits | pass: worst slew 300.7 ps at SS, 286.0 ps at TT, 284.6 ps at FF against 320 ps | sign-off's electrical check, run q35 on r35's layout (4250616) |
+| Top static IR drop | 2.5% | own check: VDD 1.714%, VSS 2.200%, and 1.642% and 1.115% at the slices (slices at 168.1 mW each); sign-off: VDD 8.85% and VSS 7.33% at the slices' supply nodes (listed, tool item) | `make ir-top`, run r35 (4250616), with s6's power; sign-off's figures from the whole run s6 on r27's layout |
+| Top DRC, LVS, routing, equivalence, crossings, clocks, constraints | clean | pass on r27 (drc on its sample of 1,102 of the die's 5,508 windows; lvs traced to the cells' and the slices' pins); not run on r35 | the top's whole sign-off run s6 on r27's layout (9defeec) |
+| Top power at the workload | none | 717.3 mW, each slice at 168.1 mW (on r27; not run on r35) | the top's whole sign-off run s6 on r27's layout (9defeec) |
 | Live latency, host_tx to tcpN_tx | at most 12 cycles | 10 cycles | bench `+test=workload` |
 | Host beats per cycle, each direction | 1.0 | 1.0 and 1.0 | bench `+test=workload` |
 | Cells per slice | about 66,000 | 78,088 synthesized, 1 engine | `make counts`, run m9 |
 | Cells at the top | about 25,000 | 36,245 synthesized | `make counts-top`, run r24 |
-| SLVT share of cells | at most 35% | 9.6% in the routed slice (m9), 9.6% in the placed top (r24, r27) | `make slvt-slice slvt-top` |
+| SLVT share of cells | at most 35% | 9.6% in the routed slice (m9), 8.4% in the placed top (r35) | `make slvt-slice slvt-top` |
 | Slice starting utilization | 63% | 64.1% at the floorplan (listed miss), 76.4% routed (m9) | `make utilization-slice` |
 | Slice clock insertion and spread, core_clk | none | 321.9 to 391.7 ps at SS, 208.3 to 256.9 ps at FF (m9) | `make clock-tree-slice` |
-| Plain channels between slices | at most 12 um | 4.86 um (r24, r27) | `make channels-top` |
+| Plain channels between slices | at most 12 um | 4.86 um (r35) | `make channels-top` |
 | Mutants caught, all modules and control | 85% and 70% | slice 29 of 30 and 20 of 20 (s6); top 29 of 30 and 20 of 20 (CI of 06c86ad); the slice's survivor is proven equivalent, the top's is unreachable with one engine (listed) | sign-off mutants check; `make proof-reserve` |
 | RTL lines and branches covered | 90% | pass at both levels | sign-off, run s6 (07d4a7d); `make ci` |
-| Spare cells, and the farthest cell from a spare of each type | at least 2% of logic cells, within 25 um | slice 3,240 (2.44% of 132,990) after routing, 17.3 um (m9); top 2,618 (3.34% of 78,381) on the final layout with its clock tree, 19.9 um (r27) | `make spares-slice spares-top` |
+| Spare cells, and the farthest cell from a spare of each type | at least 2% of logic cells, within 25 um | slice 3,240 (2.44% of 132,990) after routing, 17.3 um (m9); top 2,618 (3.29% of 79,558) on the final layout with its clock tree, 20.0 um (r35) | `make spares-slice spares-top` |
 
 ## Building and testing
 

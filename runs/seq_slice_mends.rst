@@ -411,4 +411,14 @@ ends; hold by 3.8 ps at FF on 23 ends, from ``host_tx_tuser[41]`` to
 ``u_split.accept_route_q[0]``. The crossing of the core reset state into
 ``u_ring.u_status_sync`` takes about 0.11 ns against its bound of one
 core period. The top's whole sign-off run was not made on r35; its other
-checks, among them drc, lvs and ir, stand as s6 left them on r27.
+checks, among them drc and lvs, stand as s6 left them on r27.
+
+Sign-off's ir check alone on r35 (run i35, ``--only ir -j 4``, 2,567 s,
+beside CI's run) gives VDD 2.927% (20.5 mV) at
+``clkbuf_leaf_158_core_clk_trunk_1223395`` in the south band and VSS
+2.866% (20.1 mV) at ``clkbuf_10_0_0_core_clk`` in the west band, against
+2.5%. On r27 the whole run s6 gave 8.85% and 7.33% at the slices' supply
+nodes, listed then as a tool item; the worst drop now lies at the top's
+own clock buffers, and the row no longer reads as a tool item. ``make
+ir-top`` on r35 gives VDD 1.714% and VSS 2.200%; the gap between the two
+on the top's own cells was not traced.

@@ -104,6 +104,7 @@ seq_top   r34  working    detailed route not timed not timed not timed 0        
 seq_top   r35  4250616    GDS, extracted -197.7    -77.47    -3.3      0          0                  Port slice mends, 8
 seq_top   q35  4250616    sign-off, cut  -189.6    -63.12    -3.8      0          --                 Port slice mends, 8
 seq_top   i35  4250616    sign-off, cut  --        --        --        --         --                 Port slice mends, 8
+seq_top   ci12 216abb0    GDS, extracted -197.7    -77.47    -3.3      0          0                  Port slice mends, 8
 ========= ==== ========== ============== ========= ========= ========= ========== ====== =========== ===============================
 
 Slice run v1 is the slice with its V4 vias off the memories' pin edges,
@@ -132,7 +133,9 @@ clock tree on the layers of the long nets, and r35 the flow as committed
 at 4250616, from r32's clock tree; q35 is sign-off's slack and
 electrical checks alone on r35's layout (``signoff run --only
 slack,electrical``, 2,017 s), whose other checks were not run, and i35
-its ir check alone (``--only ir -j 4``, 2,567 s). m1's figures are those
+its ir check alone (``--only ir -j 4``, 2,567 s); ci12 is CI's run of
+216abb0 from a clean checkout (CI PASS in 85 min 42 s), which wrote the
+same final layouts of both levels as m9 and r35 (by their DEF files). m1's figures are those
 of the global route, where its detailed route stopped. The area of s5 is
 its cell area in um2. Top runs r13 to r20 were
 made on r12's placement, and r21 and r22 on the placement that v1's views

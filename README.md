@@ -145,10 +145,12 @@ spare check on the final layout and its clock tree, and the scan flush of
 the top's final netlist through all 18 chains with its bad inputs; the
 sign-off command's early checks on each level's placed design;
 and the figure scripts' tests, flat timing, utilization, SLVT shares, the
-slice's clock tree and the top's channels. It took 54 min 16 s on this
-machine from a clean checkout of 1e7298c (env -i, empty HOME; 57 min 29 s
-for 9defeec beside the top's whole sign-off run s6), and wrote the same
-final layouts of both levels as runs m9 and r27. `make model` runs the protocol models (outside CI). `make signoff` builds both
+slice's clock tree and the top's channels. It took 85 min 42 s on this
+machine from a clean checkout of 216abb0 (env -i, empty HOME; run ci12,
+for most of its first hour beside sign-off's ir check i35), and wrote the
+same final layouts of both levels as runs m9 and r35 (by their DEF
+files). Commits after 216abb0 change only records, documents and rows of
+`signoff/pending` for checks that CI does not run. `make model` runs the protocol models (outside CI). `make signoff` builds both
 levels and runs the whole sign-off of each, slice first, with `--record`,
 then the project's own checks and figures. Only SIGNOFF PASS from that
 command counts as signed off.

@@ -385,10 +385,10 @@ every signal on M5.
 Two trials from r32's clock tree, not kept:
 
 - r33: each signal net with a load 80 um or more from its driver (9,793
-  nets) kept to M4 to M7 (``set_net_routing -layers``) before global
+  nets) kept to M4 to M7 before global
   routing. The router left 340,460 violations, and three reroute rounds
   328,613. With 120 um (2,602 nets, 6 threads) it left 40,857.
-- r34: the router without timing (``-no_timing``). It routed clean, but
+- r34: the router without timing. It routed clean, but
   drew the same nets with more M2 (``net20418`` 110 um), and was stopped
   after the reroute.
 

@@ -422,3 +422,30 @@ nodes, listed then as a tool item; the worst drop now lies at the top's
 own clock buffers, and the row no longer reads as a tool item. ``make
 ir-top`` on r35 gives VDD 1.714% and VSS 2.200%; the gap between the two
 on the top's own cells was not traced.
+
+9 The top's clock power in the drop check
+-----------------------------------------
+
+The project's own drop check of the top scales the power of every cell of
+the top from the session's default activity to the top's power at the
+workload, which the whole sign-off run records (25.2 mW of s6's 717.3 mW
+beside the slices and memories, a factor of 0.186). That scaled the clock
+tree's buffers, whose activity is exact, with the rest. Given their own
+power and the other cells scaled to what is left, the check finds its
+worst VDD drop at ``clkbuf_leaf_158_core_clk_trunk_1223395``, the buffer
+where sign-off's ir check finds it. The table below gives both readings
+on r35's layout at TT.
+
+=========================================== ============ ============ ===================
+Top's own cells                             VDD worst    VSS worst    Sign-off (i35)
+=========================================== ============ ============ ===================
+all scaled by 0.186 to 25.2 mW              1.714%       2.200%       VDD 2.927%,
+1,576 clock cells at their own 15.5 mW,     3.043%       2.557%       VSS 2.866%
+the other cells scaled by 0.081 to 9.7 mW
+=========================================== ============ ============ ===================
+
+The check now keeps the cells that drive a clock net at their own power,
+and stops on a layout whose top has none, such as the placed top (a test
+of ``make figures-tests``). Both readings miss the 2.5% limit, and the
+row ``seq_top-ir`` lists the own check's miss. The drop at the slices is
+unchanged, VDD 1.642% and VSS 1.115%.

@@ -167,6 +167,9 @@ figures-tests:
 	$(EXPECT_FAIL) "no seq_top power_mw" -- env $(TOP_FIGURE) FIGURE_CORNERS=TT FIGURE_MODES=func \
 	  SLICE_POWER_CSV=$(FIGURE_CASES)/signoff_no_top_power.csv IR_BUMPS=flow/seq_top/bumps.toml \
 	  IR_REPORT=$(FIGURES)/tests/ir_top_csv.txt $(FIGURE_RUN) $(FIGURES)/tests/ir_top_csv.log scripts/ir_drop.tcl
+	$(EXPECT_FAIL) "no cell of the top drives a clock net" -- env $(TOP_FIGURE) FIGURE_STAGE=5_place FIGURE_CORNERS=TT \
+	  FIGURE_MODES=func SLICE_POWER_CSV=runs/signoff.csv IR_BUMPS=flow/seq_top/bumps.toml \
+	  IR_REPORT=$(FIGURES)/tests/ir_top_tree.txt $(FIGURE_RUN) $(FIGURES)/tests/ir_top_tree.log scripts/ir_drop.tcl
 	$(EXPECT_FAIL) "no $(FIGURES)/tests/none/seq_top" -- env FLAT_DIR=$(FIGURES)/tests/none FLAT_TOP_STAGE=$(TOP_STAGE) \
 	  FLAT_SLICE_STAGE=$(SLICE_STAGE) FLAT_REPORT=$(FIGURES)/tests/flat.txt \
 	  $(FIGURE_RUN) $(FIGURES)/tests/flat.log scripts/flat_timing.tcl

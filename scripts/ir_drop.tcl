@@ -100,7 +100,11 @@ if {$level eq "seq_top"} {
 
   # The top's own cells, scaled to the top's power at the workload that the
   # same file records, less the slices' and the memories' shares, since the
-  # session's default activity overstates them.
+  # session's default activity overstates them. Cells that drive a clock
+  # net keep their own power, since the clock's activity is exact; scaled
+  # with the rest on run r35, the clock tree's buffers drew a fifth of it,
+  # and the worst drop read 1.714% where sign-off found 2.927% at one of
+  # them.
   if {[info exists ::env(SLICE_POWER_CSV)]} {
     if {![regexp -line {^seq_top,power_mw,([0-9.]+)$} [read_text $slice_report] -> top_mw]} {
       error "ir drop: no seq_top power_mw in $slice_report"
@@ -110,25 +114,45 @@ if {$level eq "seq_top"} {
       set memory_power [expr {$memory_power + [lindex [sta::instance_power $inst [sta::find_scene $scene]] 3]}]
     }
     set memory_power [expr {$memory_power + $added}]
-    set cells {}
-    set cell_power 0.0
+    set block       [ord::get_db_block]
+    set cells       {}
+    set cell_power  0.0
+    set clock_cells 0
+    set clock_power 0.0
     foreach inst [get_cells -filter "ref_name != seq_slice && ref_name !~ fakeram*" *] {
       set watts [lindex [sta::instance_power $inst [sta::find_scene $scene]] 3]
-      if {$watts > 0} {
+      if {$watts <= 0} continue
+      set clock_cell 0
+      foreach iterm [[$block findInst [get_full_name $inst]] getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set clock_cell 1
+        }
+      }
+      if {$clock_cell} {
+        set_pdnsim_inst_power -inst [get_full_name $inst] -power $watts
+        incr clock_cells
+        set clock_power [expr {$clock_power + $watts}]
+      } else {
         lappend cells $inst $watts
         set cell_power [expr {$cell_power + $watts}]
       }
     }
-    set own [expr {$top_mw / 1000.0 - [llength $slices] * $slice_power - $memory_power}]
-    if {$own <= 0 || $cell_power <= 0} {
-      error "ir drop: the recorded top power leaves nothing for the top's cells"
+    if {!$clock_cells} {
+      error "ir drop: no cell of the top drives a clock net"
     }
-    set scale [expr {$own / $cell_power}]
+    set own [expr {$top_mw / 1000.0 - [llength $slices] * $slice_power - $memory_power}]
+    set rest [expr {$own - $clock_power}]
+    if {$rest <= 0 || $cell_power <= 0} {
+      error "ir drop: the recorded top power leaves nothing for the top's cells beside the clock's"
+    }
+    set scale [expr {$rest / $cell_power}]
     foreach {inst watts} $cells {
       set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$watts * $scale}]
     }
     set power [expr {$top_mw / 1000.0}]
-    append slice_note [format ", the top's cells scaled by %.3f to %.4f W" $scale $own]
+    append slice_note [format ", %d clock cells at %.4f W, the top's other cells scaled by %.3f to %.4f W" \
+      $clock_cells $clock_power $scale $rest]
   }
 }
 

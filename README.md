@@ -57,9 +57,12 @@ and a scan flush shifts the top's final netlist through all 18 chains, both
 in CI and in `make signoff`. On r35 sign-off's ir check alone (run i35) misses 2.5% with VDD 2.93%
 and VSS 2.87% at the top's own clock buffers, a listed miss; on r27 it had
 put 8.85% and 7.33% at the slices' supply nodes, a tool item then. The
-project's own check of the top's final layout, with each slice at its
-power from its whole sign-off run, gives 1.714% and 2.200% (`make ir-top`,
-below); the two were not reconciled. No ECO script or metal patch
+project's own check of the top's final layout (`make ir-top`, below), with
+each slice at its power from its whole sign-off run and the cells that
+drive the top's clock nets at their own power, misses too, with VDD 3.043%
+at the clock buffer where sign-off finds its worst drop and VSS 2.557%.
+Scaled with the top's other cells, those buffers had drawn a fifth of their
+power, and the check had read 1.714% and 2.200%. No ECO script or metal patch
 has been made on any layout, so none is kept. Revision B is not built.
 Open items stand in `signoff/pending`.
 
@@ -74,7 +77,7 @@ Open items stand in `signoff/pending`.
 | Top clock tree, routing and GDS | closed in CI: common trunk, no router violation, repair on extracted wires, extracted timing |
 | Top spares and scan flush on the final layout | closed in CI |
 | Top whole sign-off run | open: on r35's layout only slack and electrical were run (q35): electrical passes, slack listed; the last whole run, s6 on r27, passed 26 checks |
-| Top IR drop | open: sign-off's check on r35 misses (VDD 2.93%, VSS 2.87%, run i35, listed); the project's own check passes (VDD 1.714%, VSS 2.200%) |
+| Top IR drop | open: sign-off's check on r35 misses (VDD 2.93%, VSS 2.87%, run i35, listed), and so does the project's own check (VDD 3.043%, VSS 2.557%, listed) |
 | Top timing closure, flat timing after routing, revision B | open |
 
 ## RTL freeze
@@ -108,7 +111,7 @@ memory paths are estimates.
 | Top setup and hold, routed | no negative slack | -197.7 ps setup at SS (TNS -77.47 ns, listed), hold +36.0 ps at SS and -3.3 ps at FF (listed), on extracted wires | `make final-top`, run r35 (4250616) |
 | Top setup and hold, signed off | no negative slack | -189.6 ps setup at SS (1,174 ends, -63.12 ns), -39.8 ps at TT (9 ends), met at FF; hold -3.8 ps at FF on 23 ends, `host_tx_tuser[41]` to the split's route register, both modes (listed) | sign-off's slack check, run q35 on r35's layout (4250616) |
 | Top slew, capacitance and fanout, signed off | Liberty's and the SDC's limits | pass: worst slew 300.7 ps at SS, 286.0 ps at TT, 284.6 ps at FF against 320 ps | sign-off's electrical check, run q35 on r35's layout (4250616) |
-| Top static IR drop | 2.5% | own check: VDD 1.714%, VSS 2.200%, and 1.642% and 1.115% at the slices (slices at 168.1 mW each); sign-off: VDD 2.927% and VSS 2.866% at the top's clock buffers (listed) | `make ir-top`, run r35 (4250616), with s6's power; sign-off's ir check alone, run i35 on r35's layout |
+| Top static IR drop | 2.5% | own check: VDD 3.043%, VSS 2.557% (listed), and 1.642% and 1.115% at the slices (slices at 168.1 mW each, the top's clock cells at their own 15.5 mW); sign-off: VDD 2.927% and VSS 2.866% at the top's clock buffers (listed) | `make ir-top` on r35's layout (4250616), with s6's power; sign-off's ir check alone, run i35 on r35's layout |
 | Top DRC, LVS, routing, equivalence, crossings, clocks, constraints | clean | pass on r27 (drc on its sample of 1,102 of the die's 5,508 windows; lvs traced to the cells' and the slices' pins); not run on r35 | the top's whole sign-off run s6 on r27's layout (9defeec) |
 | Top power at the workload | none | 717.3 mW, each slice at 168.1 mW (on r27; not run on r35) | the top's whole sign-off run s6 on r27's layout (9defeec) |
 | Live latency, host_tx to tcpN_tx | at most 12 cycles | 10 cycles | bench `+test=workload` |

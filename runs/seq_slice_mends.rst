@@ -436,13 +436,13 @@ worst VDD drop at ``clkbuf_leaf_158_core_clk_trunk_1223395``, the buffer
 where sign-off's ir check finds it. The table below gives both readings
 on r35's layout at TT.
 
-=========================================== ============ ============ ===================
-Top's own cells                             VDD worst    VSS worst    Sign-off (i35)
-=========================================== ============ ============ ===================
-all scaled by 0.186 to 25.2 mW              1.714%       2.200%       VDD 2.927%,
-1,576 clock cells at their own 15.5 mW,     3.043%       2.557%       VSS 2.866%
-the other cells scaled by 0.081 to 9.7 mW
-=========================================== ============ ============ ===================
+============================================================== ============ ============
+Reading                                                        VDD worst    VSS worst
+============================================================== ============ ============
+own check, every cell of the top scaled by 0.186 to 25.2 mW    1.714%       2.200%
+own check, 1,576 clock cells at 15.5 mW, the rest at 9.7 mW    3.043%       2.557%
+sign-off's ir check alone (i35)                                2.927%       2.866%
+============================================================== ============ ============
 
 The check now keeps the cells that drive a clock net at their own power,
 and stops on a layout whose top has none, such as the placed top (a test

@@ -35,6 +35,7 @@ seq_slice m2   c08ca56    GDS            -11.0     -0.06     +11.6     0        
 seq_slice m8   8983f3e    GDS            +10.2     0         +11.6     0          0                  Port slice mends, 2
 seq_slice s5   8983f3e    sign-off       +3.2      0         +8.8      0          0      19,934      Port slice mends, 3
 seq_slice m9   07d4a7d    GDS            +8.0      0         +11.6     0          0                  Port slice mends, 2
+seq_slice s7   5e39c0d    sign-off       +3.1      0         +9.0      0          0      20,201      Port slice mends, 10
 seq_top   2    working    placement      -390.4    -30.6     not timed 9,626      --                 Top placement, run 2
 seq_top   9    c9d795d    placement      -91.5     -0.24     not timed 2          --                 Top placement, run 9
 seq_top   ci   6f195e4    placement      -40.2     -0.11     not timed not run    --                 this table (make ci)
@@ -105,6 +106,10 @@ seq_top   r35  4250616    GDS, extracted -197.7    -77.47    -3.3      0        
 seq_top   q35  4250616    sign-off, cut  -189.6    -63.12    -3.8      0          --                 Port slice mends, 8
 seq_top   i35  4250616    sign-off, cut  --        --        --        --         --                 Port slice mends, 8
 seq_top   ci12 216abb0    GDS, extracted -197.7    -77.47    -3.3      0          0                  Port slice mends, 8
+seq_top   r36  working    global route   -186.6    -113.58   --        0          125,521            Port slice mends, 10
+seq_top   r37  working    global route   -221.2    -219.42   --        0          --                 Port slice mends, 10
+seq_top   s7   5e39c0d    sign-off       -189.6    -63.12    -3.8      0          0      10,904      Port slice mends, 10
+seq_top   ci13 5e39c0d    GDS, extracted -197.7    -77.47    -3.3      0          0                  Port slice mends, 10
 ========= ==== ========== ============== ========= ========= ========= ========== ====== =========== ===============================
 
 Slice run v1 is the slice with its V4 vias off the memories' pin edges,
@@ -135,7 +140,12 @@ electrical checks alone on r35's layout (``signoff run --only
 slack,electrical``, 2,017 s), whose other checks were not run, and i35
 its ir check alone (``--only ir -j 4``, 2,567 s); ci12 is CI's run of
 216abb0 from a clean checkout (CI PASS in 85 min 42 s), which wrote the
-same final layouts of both levels as m9 and r35 (by their DEF files). m1's figures are those
+same final layouts of both levels as m9 and r35 (by their DEF files). Top runs r36
+and r37 are trials from r35's clock tree, stopped before extraction (r36's
+DRC column is the count after the router's second pass, when it was
+stopped); s7 is the top's whole sign-off run on r35's layout, made at
+5e39c0d on the layout of 4250616; ci13 is CI's run of 5e39c0d from a
+clean checkout (CI PASS in 77 min 45 s). m1's figures are those
 of the global route, where its detailed route stopped. The area of s5 is
 its cell area in um2. Top runs r13 to r20 were
 made on r12's placement, and r21 and r22 on the placement that v1's views

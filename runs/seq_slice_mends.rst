@@ -449,3 +449,35 @@ and stops on a layout whose top has none, such as the placed top (a test
 of ``make figures-tests``). Both readings miss the 2.5% limit, and the
 row ``seq_top-ir`` lists the own check's miss. The drop at the slices is
 unchanged, VDD 1.642% and VSS 1.115%.
+
+10 The top's whole sign-off run on r35 (s7)
+-------------------------------------------
+
+The top's whole sign-off run on r35's layout (run s7, ``make signoff-top
+SIGNOFF_CORES=8``, 9,766 s) passes 26 checks, among them electrical
+(worst slew as in q35), drc, lvs, routing, crossings and clocks. Slack
+and ir stay open on their rows. It fails levels: no run of the slice's
+own stood in the build folder, which was rebuilt empty for r32, so the
+slices' GDS was judged by none. For the same reason the slices drew 0 W
+in its power and ir checks: the top's power reads 45.08 mW against s6's
+717.3 mW, and the drop of VDD 2.927% and VSS 2.866% at the top's clock
+buffers (the figures of i35) leaves out the slices' current, which on
+r27 put 8.85% at their supply nodes. ``seq_top_signoff_s7.txt`` is an
+excerpt.
+
+The slice's whole run was then made on the same slice (slice run s7,
+3,383 s) and gave SIGNOFF PASS with s6's figures. The top's levels, power
+and ir checks were not run again with it in place before this record
+was written, and ``make ir-top`` stops on the top power that s7 recorded.
+
+Two trials from r35's clock tree on the routed setup miss were stopped
+and not kept. In r36 the setup repair on global routes was allowed to
+give long late nets a wider rule. Global route reached -186.6 ps against
+-221.0 ps, though no net took the rule, and the router began with
+216,534 violations against 64,569 and still had 125,521 after its second
+pass. In r37 the 9,533 nets with a load 80 um or more from the driver were
+kept to M3 to M7 before global routing, which gave -221.2 ps with TNS
+-219.42 ns. The layout tool's breakdown of the worst register on r35's
+extracted wires gives 735 um from the split's port stage to slice 3's
+far stage with six repeaters, 280 ps in them and 398 ps in wire, where
+the best wires would take 239 ps, and 71 ps lost to clock derates.

@@ -22,13 +22,15 @@ sign-off's slack and electrical checks alone (run q35, `signoff run
 --only slack,electrical`) pass every electrical item at SS, TT and FF in
 both modes, and leave slack open: setup misses by 189.6 ps at SS and by
 39.8 ps at TT, and hold by 3.8 ps at FF on 23 ends, each on a listed row.
-The top's whole sign-off run was not made on r35; the last one, s6 on the
-layout of r27 (9defeec), passed 26 checks, among them drc, lvs, routing,
-crossings and clocks, and those checks have not been run on r35. The
-figures below come from r35 and q35 unless a row names another run; the
+The top's whole sign-off run on r35 (run s7) passes 26 checks, among
+them electrical, drc, lvs, routing, crossings and clocks, leaves slack and
+ir open, and fails levels, because no run of the slice's own stood in the
+build folder. Its power and ir checks therefore gave the slices 0 W. The
+slice's whole run made after it (slice run s7) gives SIGNOFF PASS; the
+top's levels, power and ir checks have not been run again with it. The figures below come from r35 and s7 unless a row names another run; the
 slice's layout is m9's, of 07d4a7d, which later commits do not change.
-Commits after 4250616 change only records, documents and rows of
-`signoff/pending`. `runs/runs.rst` lists every run and its record;
+Commits after 4250616 change only records, documents, rows of
+`signoff/pending` and the own drop check. `runs/runs.rst` lists every run and its record;
 *Port slice mends* (`runs/seq_slice_mends.rst`) gives the faults, their
 tests and the runs of this change.
 
@@ -54,8 +56,9 @@ run on M4 and M6.
 
 The top's spare check runs on its final layout in its clock-tree mode,
 and a scan flush shifts the top's final netlist through all 18 chains, both
-in CI and in `make signoff`. On r35 sign-off's ir check alone (run i35) misses 2.5% with VDD 2.93%
-and VSS 2.87% at the top's own clock buffers, a listed miss; on r27 it had
+in CI and in `make signoff`. On r35 sign-off's ir check (runs i35 and s7) misses 2.5% with VDD 2.93%
+and VSS 2.87% at the top's own clock buffers, a listed miss, with the
+slices drawing no power there; on r27 it had
 put 8.85% and 7.33% at the slices' supply nodes, a tool item then. The
 project's own check of the top's final layout (`make ir-top`, below), with
 each slice at its power from its whole sign-off run and the cells that
@@ -76,8 +79,8 @@ Open items stand in `signoff/pending`.
 | Top placed within 5% of the period | met: +24.51 ps (run r30, whose placement r32 and r35 share) |
 | Top clock tree, routing and GDS | closed in CI: common trunk, no router violation, repair on extracted wires, extracted timing |
 | Top spares and scan flush on the final layout | closed in CI |
-| Top whole sign-off run | open: on r35's layout only slack and electrical were run (q35): electrical passes, slack listed; the last whole run, s6 on r27, passed 26 checks |
-| Top IR drop | open: sign-off's check on r35 misses (VDD 2.93%, VSS 2.87%, run i35, listed), and so does the project's own check (VDD 3.043%, VSS 2.557%, listed) |
+| Top whole sign-off run | open: s7 on r35 passes 26 checks, electrical among them; slack and ir listed; levels failed for want of the slice's own run, made since (PASS) |
+| Top IR drop | open: sign-off's check on r35 misses (VDD 2.93%, VSS 2.87%, runs i35 and s7, listed) with the slices at 0 W; the project's own check misses too (VDD 3.043%, VSS 2.557%, listed) |
 | Top timing closure, flat timing after routing, revision B | open |
 
 ## RTL freeze
@@ -109,11 +112,11 @@ memory paths are estimates.
 | Top setup, placed | WNS no worse than -37 ps | +24.51 ps | `make slack-top`, run r35 (4250616), the placement of r30 |
 | Top setup and hold, flat across the routed slices and the placed top | no negative slack | +10.1 ps setup at SS, -6.3 ps hold at FF (listed) | `make flat-timing`, run r35 (4250616), the placement of r30 |
 | Top setup and hold, routed | no negative slack | -197.7 ps setup at SS (TNS -77.47 ns, listed), hold +36.0 ps at SS and -3.3 ps at FF (listed), on extracted wires | `make final-top`, run r35 (4250616) |
-| Top setup and hold, signed off | no negative slack | -189.6 ps setup at SS (1,174 ends, -63.12 ns), -39.8 ps at TT (9 ends), met at FF; hold -3.8 ps at FF on 23 ends, `host_tx_tuser[41]` to the split's route register, both modes (listed) | sign-off's slack check, run q35 on r35's layout (4250616) |
-| Top slew, capacitance and fanout, signed off | Liberty's and the SDC's limits | pass: worst slew 300.7 ps at SS, 286.0 ps at TT, 284.6 ps at FF against 320 ps | sign-off's electrical check, run q35 on r35's layout (4250616) |
-| Top static IR drop | 2.5% | own check: VDD 3.043%, VSS 2.557% (listed), and 1.642% and 1.115% at the slices (slices at 168.1 mW each, the top's clock cells at their own 15.5 mW); sign-off: VDD 2.927% and VSS 2.866% at the top's clock buffers (listed) | `make ir-top` on r35's layout (4250616), with s6's power; sign-off's ir check alone, run i35 on r35's layout |
-| Top DRC, LVS, routing, equivalence, crossings, clocks, constraints | clean | pass on r27 (drc on its sample of 1,102 of the die's 5,508 windows; lvs traced to the cells' and the slices' pins); not run on r35 | the top's whole sign-off run s6 on r27's layout (9defeec) |
-| Top power at the workload | none | 717.3 mW, each slice at 168.1 mW (on r27; not run on r35) | the top's whole sign-off run s6 on r27's layout (9defeec) |
+| Top setup and hold, signed off | no negative slack | -189.6 ps setup at SS (1,174 ends, -63.12 ns), -39.8 ps at TT (9 ends), met at FF; hold -3.8 ps at FF on 23 ends, `host_tx_tuser[41]` to the split's route register, both modes (listed) | the top's whole sign-off run s7 on r35's layout (as q35) |
+| Top slew, capacitance and fanout, signed off | Liberty's and the SDC's limits | pass: worst slew 300.7 ps at SS, 286.0 ps at TT, 284.6 ps at FF against 320 ps | sign-off's electrical check, runs q35 and s7 on r35's layout |
+| Top static IR drop | 2.5% | own check: VDD 3.043%, VSS 2.557% (listed), and 1.642% and 1.115% at the slices (slices at 168.1 mW each, the top's clock cells at their own 15.5 mW); sign-off: VDD 2.927% and VSS 2.866% at the top's clock buffers (listed) | `make ir-top` on r35's layout (4250616), with s6's power (it stops on s7's recorded power); sign-off's ir check, runs i35 and s7 on r35's layout, slices at 0 W |
+| Top DRC, LVS, routing, equivalence, crossings, clocks, constraints | clean | pass (drc on its sample of 1,102 of the die's 5,508 windows; lvs traced to the cells' and the slices' pins) | the top's whole sign-off run s7 on r35's layout |
+| Top power at the workload | none | 717.3 mW, each slice at 168.1 mW, on r27 (s6); s7 on r35 gave 45.08 mW with the slices at 0 W | the top's whole sign-off runs s6 (9defeec) and s7 |
 | Live latency, host_tx to tcpN_tx | at most 12 cycles | 10 cycles | bench `+test=workload` |
 | Host beats per cycle, each direction | 1.0 | 1.0 and 1.0 | bench `+test=workload` |
 | Cells per slice | about 66,000 | 78,088 synthesized, 1 engine | `make counts`, run m9 |
@@ -148,12 +151,10 @@ spare check on the final layout and its clock tree, and the scan flush of
 the top's final netlist through all 18 chains with its bad inputs; the
 sign-off command's early checks on each level's placed design;
 and the figure scripts' tests, flat timing, utilization, SLVT shares, the
-slice's clock tree and the top's channels. It took 85 min 42 s on this
-machine from a clean checkout of 216abb0 (env -i, empty HOME; run ci12,
-for most of its first hour beside sign-off's ir check i35), and wrote the
-same final layouts of both levels as runs m9 and r35 (by their DEF
-files). Commits after 216abb0 change only records, documents and rows of
-`signoff/pending` for checks that CI does not run. `make model` runs the protocol models (outside CI). `make signoff` builds both
+slice's clock tree and the top's channels. It took 77 min 45 s on this
+machine from a clean checkout of 5e39c0d (env -i, empty HOME; run ci13,
+beside the top's whole sign-off run s7). Commits after 5e39c0d change only
+records, documents and rows of `signoff/pending`. `make model` runs the protocol models (outside CI). `make signoff` builds both
 levels and runs the whole sign-off of each, slice first, with `--record`,
 then the project's own checks and figures. Only SIGNOFF PASS from that
 command counts as signed off.

@@ -106,7 +106,7 @@ seq_top   r35  4250616    GDS, extracted -197.7    -77.47    -3.3      0        
 seq_top   q35  4250616    sign-off, cut  -189.6    -63.12    -3.8      0          --                 Port slice mends, 8
 seq_top   i35  4250616    sign-off, cut  --        --        --        --         --                 Port slice mends, 8
 seq_top   ci12 216abb0    GDS, extracted -197.7    -77.47    -3.3      0          0                  Port slice mends, 8
-seq_top   r36  working    global route   -186.6    -113.58   --        0          125,521            Port slice mends, 10
+seq_top   r36  working    global route   -186.6    -113.58   --        0          125521             Port slice mends, 10
 seq_top   r37  working    global route   -221.2    -219.42   --        0          --                 Port slice mends, 10
 seq_top   s7   5e39c0d    sign-off       -189.6    -63.12    -3.8      0          0      10,904      Port slice mends, 10
 seq_top   ci13 5e39c0d    GDS, extracted -197.7    -77.47    -3.3      0          0                  Port slice mends, 10

@@ -211,7 +211,9 @@ SIGNOFF_STEPS := final-slice signoff-slice final-top signoff-top \
 signoff-slice: final-slice
 	signoff run signoff/seq_slice.toml --record -j $(SIGNOFF_CORES)
 
-signoff-top: final-top
+# The top's configuration names the slice's view at each of the three
+# corners, SS, TT and FF; the top's own layout reads only SS and FF.
+signoff-top: final-top views-slice
 	signoff run signoff/seq_top.toml --record -j $(SIGNOFF_CORES)
 
 signoff:

@@ -132,6 +132,14 @@ early-top: $(TOP)/5_place.odb $(SLICE)/views/seq_slice_tt.lib $(SLICE)/views/seq
 check-floorplan: $(SLICE)/5_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(SLICE)/5_place.def --setup flow/seq_slice/setup.tcl
 
+# Every file under build/ that a level's sign-off configuration names must
+# be built by that level's sign-off target; the check's own tests come first
+.PHONY: signoff-inputs
+signoff-inputs:
+	PYTHONPYCACHEPREFIX=build/pycache $(PYTHON) -m unittest discover -s tests/signoff_inputs -v
+	$(PYTHON) scripts/check_signoff_inputs.py --config signoff/seq_slice.toml --target signoff-slice
+	$(PYTHON) scripts/check_signoff_inputs.py --config signoff/seq_top.toml --target signoff-top
+
 # Negative slack of a placed level must stand in signoff/pending
 slack-slice: $(SLICE)/5_place.odb
 	$(PYTHON) scripts/check_slack.py --level seq_slice --stage 5_place --log $(SLICE)/5_place.log
@@ -153,7 +161,7 @@ counts-top: $(TOP)/1_synth.v
 	$(PYTHON) scripts/cell_counts.py --max-slvt 0.35 $(TOP)/1_synth.v
 
 # What CI runs, in order. Every step runs, and any failure fails the whole.
-CI_STEPS := model-test spares-tests plan-tests proof-reserve design-slice design-top place-slice slack-slice counts check-floorplan early-slice \
+CI_STEPS := model-test spares-tests plan-tests signoff-inputs proof-reserve design-slice design-top place-slice slack-slice counts check-floorplan early-slice \
             final-slice slack-final-slice spares-slice reset-x node-watch node-watch-test scan-flush equiv-slice \
             synth-top counts-top place-top slack-top early-top final-top slack-final-top \
             spares-top scan-flush-top scan-flush-top-tests \
@@ -202,7 +210,7 @@ proof-reserve:
 # modes in each configuration, then the project's own checks and figures.
 # Every step runs, and any failure fails the whole. Not part of CI.
 SIGNOFF_CORES ?= 4
-SIGNOFF_STEPS := final-slice signoff-slice final-top signoff-top \
+SIGNOFF_STEPS := signoff-inputs final-slice signoff-slice final-top signoff-top \
                  spares-slice spares-top reset-x node-watch scan-flush scan-flush-top scan-flush-top-tests equiv-slice \
                  flat-timing figures-slice figures-top
 

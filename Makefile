@@ -210,9 +210,13 @@ proof-reserve:
 # modes in each configuration, then the project's own checks and figures.
 # Every step runs, and any failure fails the whole. Not part of CI.
 SIGNOFF_CORES ?= 4
+# The figures are steps of their own, so that a figure that fails stops no
+# other: ir-top reads ir-slice's report.
+FIGURE_STEPS  := utilization-slice clock-tree-slice clock-slew-slice slvt-slice ir-slice \
+                 channels-top slvt-top ir-top clock-tree-top
 SIGNOFF_STEPS := signoff-inputs final-slice signoff-slice final-top signoff-top \
                  spares-slice spares-top reset-x node-watch scan-flush scan-flush-top scan-flush-top-tests equiv-slice \
-                 flat-timing figures-slice figures-top
+                 flat-timing $(FIGURE_STEPS)
 
 .PHONY: signoff-slice signoff-top
 

@@ -37,6 +37,7 @@ seq_slice s5   8983f3e    sign-off       +3.2      0         +8.8      0        
 seq_slice m9   07d4a7d    GDS            +8.0      0         +11.6     0          0                  Port slice mends, 2
 seq_slice s7   5e39c0d    sign-off       +3.1      0         +9.1      0          0      20,201      Port slice mends, 10
 seq_slice s8   b95eacd    sign-off       +3.1      0         +9.1      0          0      20,201      Port slice mends, 12
+seq_slice s9   87427c1    sign-off       +3.1      0         +9.1      0          0      20,201      Port slice mends, 13
 seq_top   2    working    placement      -390.4    -30.6     not timed 9,626      --                 Top placement, run 2
 seq_top   9    c9d795d    placement      -91.5     -0.24     not timed 2          --                 Top placement, run 9
 seq_top   ci   6f195e4    placement      -40.2     -0.11     not timed not run    --                 this table (make ci)
@@ -120,6 +121,9 @@ seq_top   h1   working    extraction     -139.5    -142.72   -7.8      0        
 seq_top   r39  55b2485    GDS, extracted -139.8    -148.71   -2.1      0          0                  Port slice mends, 11
 seq_top   s8   55b2485    sign-off       -130.6    -86.13    -3.4      0          0      11,421      Port slice mends, 12
 seq_top   ci14 55b2485    GDS, extracted -139.8    -148.71   -2.1      0          0                  Port slice mends, 12
+seq_top   r40  87427c1    GDS, extracted -139.8    -148.71   -2.1      0          0                  Port slice mends, 13
+seq_top   s9   87427c1    sign-off       -130.6    -86.13    -3.4      0          0      11,421      Port slice mends, 13
+seq_top   ci15 43682c1    GDS, extracted -139.8    -148.71   -2.1      0          0                  Port slice mends, 13
 ========= ==== ========== ============== ========= ========= ========= ========== ====== =========== ===============================
 
 Slice run v1 is the slice with its V4 vias off the memories' pin edges,
@@ -163,7 +167,12 @@ scripts are the same in both commits); slice run s8 and top run s8 are
 the whole sign-off runs of both levels on r39's build folder, slice
 first, and ci14 is CI's run of 55b2485 from a clean checkout (CI PASS in
 103 min 40 s beside s8), which wrote the same final layouts of both
-levels as m9 and r39 (by their DEF files). m1's figures are those
+levels as m9 and r39 (by their DEF files). Top run r40 is the layout
+that ``make signoff SIGNOFF_CORES=8`` built at 87427c1 from an empty
+build folder, and slice run s9 and top run s9 the whole sign-off runs
+that it then made (2,946 s and 8,828 s); ci15 is CI's run of 43682c1
+from a clean checkout (CI PASS in 82 min 9 s beside s9), which wrote the
+same final DEF files of both levels as that build. m1's figures are those
 of the global route, where its detailed route stopped. The area of s5 is
 its cell area in um2. Top runs r13 to r20 were
 made on r12's placement, and r21 and r22 on the placement that v1's views

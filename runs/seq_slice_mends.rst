@@ -630,3 +630,63 @@ levels as m9 and r39. Of the project's steps after the sign-off runs,
 ``seq_slice-clock-slew`` (56 pin slews over the tree's 55 ps target
 across the corners and modes); its remaining steps ``slvt-slice`` and
 ``ir-slice`` were run after it and pass. Every other step passes.
+
+13 Both levels signed off from an empty build folder (r40, s9)
+--------------------------------------------------------------
+
+The top's sign-off configuration names the slice's timing view at SS, TT
+and FF. ``make signoff`` now builds all three before the top's whole run,
+and ``make signoff-inputs`` checks, for each level, that its sign-off
+target builds every file under ``build/`` that its configuration names
+(3 files for the slice, 8 for the top). That check, given the Makefile of
+c0ca19c, fails with ``signoff-top does not build
+build/seq_slice/views/seq_slice_tt.lib``; its tests give it small bad
+makefiles and configurations, on each of which it fails.
+
+``make signoff SIGNOFF_CORES=8`` was run at 87427c1 from an empty build
+folder. It built the slice and the top (run r40, whose final stage gives
+r39's figures: -139.8 ps setup at SS, TNS -148.71 ns, +14.6 ps at FF,
+hold -2.1 ps at FF), the slice's views at the three corners, and made the
+whole sign-off runs of both levels. The slice's run s9 gives SIGNOFF PASS
+with s8's figures (+3.1 ps setup, +9.1 ps hold, 168.15 mW; 2,946 s). The
+top's run s9 gives SIGNOFF OPEN (8,828 s): 26 checks pass, rtl, gatesim,
+size, sdc, clocks, crossings, constrained, exceptions, power, parasitics
+and corners among them, and electrical, slack and ir are open on their
+rows with s8's figures to the tenth of a picosecond:
+
+================================== =================
+Figure                             s9 (r40)
+================================== =================
+Setup at SS, worst                 -130.6 ps
+Setup at SS, ends and TNS          2,543, -86.13 ns
+Output setup at SS                 -24.7 ps, 17 ends
+Setup at TT                        -29.1 ps, 13 ends
+Hold at FF, functional mode        met
+Hold at FF, shift mode             -3.4 ps, 2 ends
+Electrical                         2 pins over (327.7 and 327.3 ps)
+Levels                             pass
+Power at the workload              718.02 mW
+IR drop, VDD and VSS               8.854%, 7.331%
+================================== =================
+
+The electrical misses stand on the row ``seq_top:electrical``, so the run
+is OPEN where s8, made before that row, was FAIL. The ir check, tried
+again with sign-off 1.6d, still feeds each slice's current at the centres
+of its supply straps and gives s8's drop; its row stays a tool item.
+``seq_top_signoff_s9.txt`` is an excerpt.
+
+Of the project's steps after the sign-off runs, every one passed up to
+the figures. There ``figures-slice`` stopped at ``clock-slew-slice``
+(56 pin slews over 55 ps, the listed miss ``seq_slice-clock-slew``)
+before ``ir-slice``, so ``ir-top`` in ``figures-top`` failed on the
+missing slice report. ``make signoff`` now runs each figure as a step of
+its own. ``slvt-slice``, ``ir-slice``, ``ir-top`` and ``clock-tree-top``
+were then run by hand on the same build folder: ``ir-slice`` gives VDD
+0.470% and VSS 0.463% in the slice against 0.5%, ``ir-top`` fails on the
+listed miss ``seq_top-ir`` with VDD 3.200% and VSS 2.571% against 2.5%,
+and the others pass. ``make signoff`` as committed after 87427c1, with the
+figures as separate steps, was not run again whole.
+
+CI's run of 43682c1 from a clean checkout (ci15, env -i, empty HOME,
+4,929 s beside s9) passed and wrote the same final DEF files of both
+levels as r40's build.

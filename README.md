@@ -14,21 +14,24 @@ macros) that joins them.
 
 ## Status
 
-The slice is signed off: the whole sign-off run of the slice of 07d4a7d
-(run s8, `make signoff-slice`, recorded in `runs/signoff.csv`) gives
-SIGNOFF PASS in both modes. The top is not signed off. Its layout is that
-of run r39 (`make final-top` at 55b2485). The top's whole sign-off run on
-it (run s8, `make signoff-top`, made after the slice's run s8 in the same
-build folder) passes 26 checks, among them levels, drc, lvs, routing,
-crossings, clocks and power, fails electrical on two output buffers in
-the shift mode, and leaves slack and ir open on their rows. Setup misses
+The figures of this page come from `make signoff SIGNOFF_CORES=8` at
+87427c1, run from an empty build folder: it built both levels (the top's
+layout is run r40) and ran the whole sign-off of the slice (run s9) and
+then of the top (run s9), recorded in `runs/signoff.csv`. They equal those
+of the runs s8 on r39's layout at 55b2485, whose flow scripts are the same.
+The slice is signed off: SIGNOFF PASS in both modes. The top is not
+signed off: its run gives SIGNOFF OPEN, with 26 checks passed, among them
+levels, drc, lvs, routing, crossings, clocks and power, and electrical,
+slack and ir open on their rows; electrical misses on two output buffers
+in the shift mode. Setup misses
 by 130.6 ps at SS on 2,543 ends and by 29.1 ps at TT on 13 ends; hold is
 met at FF in the functional mode and misses by 3.4 ps on 2 ends in the
 shift mode. Each slice counts in the top's power and ir checks at the
-168.1 mW of its own run, and the top draws 718.0 mW. The figures below
-come from r39 and the two runs s8 unless a row names another run; the
-slice's layout is m9's, of 07d4a7d, which later commits do not change.
-Commits after 55b2485 change only records, documents and rows of
+168.1 mW of its own run, and the top draws 718.0 mW. A row that names r39 or
+the runs s8 gives figures that r40 and the runs s9 repeat; the slice's
+layout is m9's, of 07d4a7d, which later commits do not change. Commits
+after 55b2485 change the sign-off targets of the Makefile, add the check
+of their inputs, and change records, documents and rows of
 `signoff/pending`. `runs/runs.rst` lists every run and its record;
 *Port slice mends* (`runs/seq_slice_mends.rst`) gives the faults, their
 tests and the runs of this change.
@@ -80,7 +83,7 @@ items stand in `signoff/pending`.
 | Top placed within 5% of the period | met: +24.51 ps (run r30, whose placement r35 and r39 share) |
 | Top clock tree, routing and GDS | closed in CI: common trunk, late long nets routed first, no router violation, repair and hold ECO on extracted wires, extracted timing |
 | Top spares and scan flush on the final layout | closed in CI |
-| Top whole sign-off run | open: s8 on r39 passes 26 checks, levels among them; electrical fails on two pins (listed); slack and ir listed |
+| Top whole sign-off run | open: s9 on r40 (SIGNOFF OPEN) passes 26 checks, levels among them; electrical (two pins), slack and ir open on their rows |
 | Top IR drop | open: sign-off's check (s8) feeds each slice at the centres of its straps, a tool item; the project's own check misses (VDD 3.200%, VSS 2.571%, listed) |
 | Top timing closure, flat timing after routing, revision B | open |
 
@@ -114,7 +117,7 @@ memory paths are estimates.
 | Top setup and hold, flat across the routed slices and the placed top | no negative slack | +10.1 ps setup at SS, -6.3 ps hold at FF (listed) | `make flat-timing` on r39's build folder (55b2485), the placement of r30 |
 | Top setup and hold, routed | no negative slack | -139.8 ps setup at SS (TNS -148.71 ns, listed), +14.6 ps at FF; hold +17.1 ps at SS and -2.1 ps at FF (listed), on extracted wires | `make final-top`, run r39 (55b2485) |
 | Top setup and hold, signed off | no negative slack | -130.6 ps setup at SS (2,543 ends, -86.13 ns; outputs -24.7 ps on 17), -29.1 ps at TT (13 ends), met at FF; hold met at FF in the functional mode, -3.4 ps in the shift mode on 2 ends, `host_rx_tready` to the merge's output valid register (listed) | the top's whole sign-off run s8 on r39's layout |
-| Top slew, capacitance and fanout, signed off | Liberty's and the SDC's limits | fail: 327.7 ps and 327.3 ps at SS in the shift mode at two output buffers of tcp2 against 320 ps (listed); every other item passes | sign-off's electrical check, run s8 on r39's layout |
+| Top slew, capacitance and fanout, signed off | Liberty's and the SDC's limits | miss: 327.7 ps and 327.3 ps at SS in the shift mode at two output buffers of tcp2 against 320 ps (listed); every other item passes | sign-off's electrical check, runs s8 on r39's layout and s9 on r40's |
 | Top static IR drop | 2.5% | own check: VDD 3.200%, VSS 2.571% (listed), and 1.642% and 1.115% at the slices (slices at 168.1 mW each, the top's clock cells at their own 15.7 mW); sign-off: VDD 8.854% and VSS 7.331% at the slices, each slice's current fed at the centres of its straps (tool item, listed) | `make ir-top` on r39's layout with s8's power; sign-off's ir check, run s8 |
 | Top DRC, LVS, routing, equivalence, crossings, clocks, constraints, levels | clean | pass (drc on its sample of 1,102 of the die's 5,508 windows; lvs traced to the cells' and the slices' pins) | the top's whole sign-off run s8 on r39's layout |
 | Top power at the workload | none | 718.0 mW, each slice at 168.1 mW | the top's whole sign-off run s8 |
@@ -137,7 +140,9 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tests, the spare check's tests and the
-repeater plan's tests; the formal proof of the replay engine's credit
+repeater plan's tests; the check that each level's sign-off target builds
+every file under `build/` that its sign-off configuration names, with its
+tests (`make signoff-inputs`); the formal proof of the replay engine's credit
 bound (`make proof-reserve`); the sign-off command's lock, design, bench,
 coverage and mutants checks at both levels; the slice from synthesis
 through placement, clock tree, routing and the GDS merge, with its
@@ -152,14 +157,19 @@ spare check on the final layout and its clock tree, and the scan flush of
 the top's final netlist through all 18 chains with its bad inputs; the
 sign-off command's early checks on each level's placed design;
 and the figure scripts' tests, flat timing, utilization, SLVT shares, the
-slice's clock tree and the top's channels. It took 103 min 40 s on this
-machine from a clean checkout of 55b2485 (env -i, empty HOME; run ci14,
-beside the top's whole sign-off run s8) and wrote the same final layouts
-of both levels as r39's build. Commits after 55b2485 change only records,
-documents and rows of `signoff/pending`. `make model` runs the protocol models (outside CI). `make signoff` builds both
-levels and runs the whole sign-off of each, slice first, with `--record`,
-then the project's own checks and figures; its step `figures-slice`
-fails on the listed clock slew of the slice (`clock-slew-slice`). Only
+slice's clock tree and the top's channels. It took 82 min 9 s on this
+machine from a clean checkout of 43682c1 (env -i, empty HOME; run ci15,
+beside the top's whole sign-off run s9) and wrote the same final layouts
+of both levels as r40's build. Commits after 43682c1 change the steps of
+`make signoff`, records and documents. `make model` runs the protocol
+models (outside CI).
+
+`make signoff` first runs `make signoff-inputs`, then builds both levels,
+the slice's timing views at SS, TT and FF among them, and runs the whole
+sign-off of each, slice first, with `--record`, then the project's own
+checks and each figure as a step of its own. Two steps fail on listed
+misses: `clock-slew-slice` on the slice's clock slew, and `ir-top` on the
+top's own drop check. Only
 SIGNOFF PASS from that command counts as signed off.
 
 The project needs the installed ASAP7 kit and OpenROAD flow scripts

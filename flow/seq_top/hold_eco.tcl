@@ -1,7 +1,8 @@
 # ---------------------------------------------------------------------------
 # hold_eco.tcl  Hold ECO on the routed top, on extracted wires
 # ---------------------------------------------------------------------------
-# Sourced by the final stage before fill. The repair rounds of the eco stage
+# Sourced by the final stage before fill, which also uses eco_insert for
+# the clock trim at the slice pins. The repair rounds of the eco stage
 # do not delay a path whose end also misses setup, and the input ports'
 # paths into the split's port stage are such: their early ends count from
 # the top registers' mean clock arrival while the port registers are
@@ -10,6 +11,7 @@
 # setup slack in hand, which is a branch that the late path does not take.
 #
 # hold_eco_margin  hold slack aimed at FF, in ps
+# hold_eco_scenes  the scenes timed for hold: FF in each mode
 # hold_eco_floor   least setup slack at SS left at the chosen pin, in ps
 # hold_eco_cell    delay cell
 # hold_eco_cost    its setup cost at SS, in ps, counted against the floor
@@ -33,7 +35,7 @@ proc hold_eco_load_pins {path_end} {
 proc hold_eco_choose {} {
   set chosen {}
   set left   {}
-  set ends [find_timing_paths -path_delay min -scenes ff -group_path_count 10000 \
+  set ends [find_timing_paths -path_delay min -scenes $::hold_eco_scenes -group_path_count 10000 \
     -endpoint_path_count 1 -slack_max $::hold_eco_margin -sort_by_slack]
   foreach path_end $ends {
     set end   [get_full_name [get_property $path_end endpoint]]
@@ -60,11 +62,8 @@ proc hold_eco_choose {} {
   return [list $chosen $left]
 }
 
-# Inserts the delay cells, places them among locked neighbours and routes
-# the changed nets again
-proc hold_eco_round {round chosen} {
-  set block [ord::get_db_block]
-  # Cells at each pin: the most that any of its ends asks for
+# Cells at each pin: the most that any of its ends asks for
+proc hold_eco_cells {chosen} {
   set cells_at [dict create]
   foreach entry $chosen {
     lassign $entry end slack name setup cells
@@ -72,35 +71,25 @@ proc hold_eco_round {round chosen} {
       dict set cells_at $name $cells
     }
   }
-  set touched {}
-  global_route -start_incremental
-  set count 0
-  dict for {name cells} $cells_at {
-    for {set n 0} {$n < $cells} {incr n} {
-      set pin [get_pins $name]
-      set net [get_full_name [get_property $pin net]]
-      lappend touched $net
-      insert_buffer -buffer_cell $::hold_eco_cell -load_pins $pin \
-        -buffer_name hold_eco_${round}_${count} -net_name hold_eco_${round}_${count}_net
-      lappend touched "hold_eco_${round}_${count}_net"
-      incr count
-    }
-  }
-  # Only the new cells move
-  set new {}
+  return $cells_at
+}
+
+# Legalizes the moving cells among locked neighbours and routes the touched
+# nets and the nets of the moving cells again, inside an incremental global
+# route that the caller has started; fails on any router violation left
+proc eco_route {label moving touched} {
+  set block  [ord::get_db_block]
+  set locked {}
   foreach inst [$block getInsts] {
-    if {[string match hold_eco_${round}_* [$inst getName]]} {
-      lappend new $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moving} {
       $inst setPlacementStatus LOCKED
-      lappend ::hold_eco_locked $inst
+      lappend locked $inst
     }
   }
   detailed_placement
-  foreach inst $::hold_eco_locked {
+  foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  set ::hold_eco_locked {}
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -112,10 +101,10 @@ proc hold_eco_round {round chosen} {
       odb::dbWire_destroy $wire
     }
   }
-  foreach inst $new {
+  foreach inst $moving {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
           odb::dbWire_destroy $wire
@@ -130,15 +119,85 @@ proc hold_eco_round {round chosen} {
     detailed_route {*}$::route_args
     set violations [detailed_route_num_drvs]
   }
-  puts "hold_eco: round $round put $count delay cells, [llength $new] placed, $violations router violations left"
+  puts "$label: [llength $moving] cells placed, $violations router violations left"
   if {$violations > 0} {
-    error "hold_eco: round $round left $violations router violations"
+    error "$label: $violations router violations left"
   }
+}
+
+# Inserts the given number of cells in series at each load pin, named
+# after prefix, and places and routes them; with keep, the new cells are
+# kept from later repair
+proc eco_insert {prefix cell cells_at {keep 0}} {
+  set block [ord::get_db_block]
+  set touched {}
+  global_route -start_incremental
+  set count 0
+  dict for {name cells} $cells_at {
+    for {set n 0} {$n < $cells} {incr n} {
+      set pin [get_pins $name]
+      set net [get_full_name [get_property $pin net]]
+      lappend touched $net
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
+        -buffer_name ${prefix}_${count} -net_name ${prefix}_${count}_net]
+      if {$keep} {
+        set_dont_touch $buffer
+      }
+      lappend touched "${prefix}_${count}_net"
+      incr count
+    }
+  }
+  set new {}
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      lappend new $inst
+    }
+  }
+  puts "$prefix: put $count cells"
+  eco_route $prefix $new $touched
   return $count
 }
 
+# Cells that drive an output port, by instance
+proc output_drivers {} {
+  set drivers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] eq "CORE"} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+# Output ports driven by a delay cell get a buffer of the given cell in its
+# place, placed and routed; hold is then the hold ECO's
+proc port_drivers_to_buffers {cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set swapped {}
+  global_route -start_incremental
+  foreach inst [output_drivers] {
+    set old [[$inst getMaster] getName]
+    if {![string match HB* $old]} continue
+    if {![$inst swapMaster $master]} {
+      error "port_drivers: [$inst getName] ($old) could not take $cell"
+    }
+    puts "port_drivers: [$inst getName] $old to $cell"
+    lappend swapped $inst
+  }
+  if {[llength $swapped] > 0} {
+    eco_route port_drivers $swapped {}
+  } else {
+    global_route -end_incremental
+  }
+  return [llength $swapped]
+}
+
 proc hold_eco {extract} {
-  set ::hold_eco_locked {}
   for {set round 1} {$round <= $::hold_eco_rounds} {incr round} {
     eval $extract
     lassign [hold_eco_choose] chosen left
@@ -155,7 +214,7 @@ proc hold_eco {extract} {
       puts "hold_eco: round $round found [llength $left] ends under $::hold_eco_margin ps that it can delay no further"
       return
     }
-    hold_eco_round $round $chosen
+    eco_insert hold_eco_$round $::hold_eco_cell [hold_eco_cells $chosen]
   }
   eval $extract
   lassign [hold_eco_choose] chosen left

@@ -13,16 +13,28 @@ source flow/seq_top/setup.tcl
 source flow/seq_top/reports.tcl
 source flow/seq_top/wire_plan.tcl
 
-# Slow and fast corners, each with its own slice view
+# Slow and fast corners, each with its own slice view. The stages that
+# repair hold on extracted wires, eco and final, also time the scan shift
+# mode, whose open clock gates and 10 fF output loads give it hold ends and
+# slews of its own: on run r40 the final stage's hold ECO, timing the
+# functional mode alone, left -3.4 ps of hold at FF in shift mode from the
+# input host_rx_tready to u_merge.out_valid_q, and the eco stage's repair
+# left two output buffers over the slew limit at SS in shift mode.
 foreach lib [cell_libs FF] {
   read_liberty $lib
 }
 read_liberty $slice_views/seq_slice_ff.lib
-set_mode func
-foreach {scene corner} {ss SS ff FF} {
-  define_scene $scene -mode func -liberty [concat [cell_libs $corner] [macro_libs $level_macros] \
-    [list $slice_views/seq_slice_$scene.lib]]
+set modes [expr {$route_stage in {eco final} ? {func shift} : {func}}]
+set mode_sdc [dict create func $func_sdc shift flow/sdc/seq_top_shift.sdc]
+set mode_suffix [dict create func "" shift _shift]
+foreach mode $modes {
+  set_mode $mode
+  foreach {scene corner} {ss SS ff FF} {
+    define_scene $scene[dict get $mode_suffix $mode] -mode $mode -liberty [concat [cell_libs $corner] \
+      [macro_libs $level_macros] [list $slice_views/seq_slice_$scene.lib]]
+  }
 }
+set_mode func
 
 # The tree stands, so port delays count from the registers' mean arrival.
 set ::clock_tree_built 1
@@ -32,9 +44,120 @@ set_wire_rc -signal -layer M5
 # Constraints read again on the parasitics at hand, which choose the
 # register that port delays count from
 proc read_constraints {} {
-  read_sdc -mode func $::func_sdc
-  set_propagated_clock [all_clocks]
-  group_slices
+  foreach mode $::modes {
+    set_mode $mode
+    read_sdc -mode $mode [dict get $::mode_sdc $mode]
+    set_propagated_clock [all_clocks]
+    group_slices
+  }
+  set_mode func
+}
+
+# ===========================================================================
+# Clock trim at the slice pins
+# ===========================================================================
+# Port delays count from the top registers' mean clock arrival, and each
+# slice's own budgets from its registers' mean, so a slice's registers must
+# be clocked at the top's mean. The tree's stage trims the slice pins to it
+# on placement estimates. On the global routes of run r40 the top's own tree
+# came out 135 ps later at SS, while the core_clk pins of slices 0 and 1,
+# near the clock port, kept their arrival: their registers stood 118 and
+# 131 ps before the top's mean (125 and 134 ps on the extracted wires of
+# the final stage), so the inputs into them and, once hold repair at FF had
+# delayed their outputs, the outputs out of them missed setup at SS.
+# Each slice pin whose registers come more than half a trim buffer before
+# the mean at SS gets as many trim buffers in series, beside the pin, as its
+# offset asks for: on the global routes before their repair, and again on
+# the extracted wires of the routed top before the hold ECO. A pin that
+# comes late is left as it is.
+set trim_buffer BUFx2_ASAP7_75t_R
+set trim_step   30.0
+set trim_most   8
+
+# Offset of each slice's registers from the top registers' mean at a scene,
+# in ps, by slice pin
+proc slice_offsets {scene} {
+  set offsets [dict create]
+  foreach clock {core_clk ring_clk} {
+    set times [register_arrivals $clock $scene]
+    set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    foreach slice [lsort [lmap cell [get_cells -filter "ref_name == seq_slice" *] { get_full_name $cell }]] {
+      set pin [get_pins $slice/$clock]
+      dict set offsets $slice/$clock \
+        [expr {[clock_arrival $pin $scene] + [view_insertion $scene $clock [clock_slew $pin $scene]] - $mean}]
+    }
+  }
+  return $offsets
+}
+
+# Trim buffers that each early pin asks for, by pin, from the offsets at
+# SS and the delay of one buffer
+proc slice_trims {offsets} {
+  set trims [dict create]
+  dict for {pin offset} $offsets {
+    if {$offset > -$::trim_step / 2} continue
+    dict set trims $pin [expr {min($::trim_most, int(round(-$offset / $::trim_step)))}]
+  }
+  return $trims
+}
+
+# Trim buffers that the pins trimmed in a round still ask for, with the
+# delay of a buffer that the round measured at each pin
+proc slice_trims_again {before offsets trims} {
+  set next [dict create]
+  dict for {pin cells} $trims {
+    set step [expr {max(([dict get $offsets $pin] - [dict get $before $pin]) / $cells, 5.0)}]
+    set more [expr {int(round(-[dict get $offsets $pin] / $step))}]
+    if {[dict get $offsets $pin] < -$step / 2 && $more > 0} {
+      dict set next $pin [expr {min($::trim_most, $more)}]
+    }
+  }
+  return $next
+}
+
+proc report_slice_offsets {stage offsets} {
+  dict for {pin offset} $offsets {
+    puts [format "%s: %s registers %+.1f ps from the top's mean at SS" $stage $pin $offset]
+  }
+}
+
+# Inserts the trim buffers beside each pin, on the side away from its slice,
+# and keeps them from repair
+proc insert_trims {stage trims} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set count 0
+  dict for {name cells} $trims {
+    lassign [split $name /] slice clock
+    set inst  [$block findInst $slice]
+    lassign [[$inst findITerm $clock] getAvgXY] -> x y
+    set side  [expr {[$inst getOrient] eq "MY" ? 2.0 : -2.0}]
+    for {set n 0} {$n < $cells} {incr n} {
+      set label  ${clock}_trim_${stage}_${slice}_$n
+      set buffer [insert_buffer -buffer_cell $::trim_buffer -load_pins [get_pins $name] -buffer_name $label \
+        -net_name $label -location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu}]]]
+      set_dont_touch $buffer
+      incr count
+    }
+    puts "$stage: $name $cells trim buffers"
+  }
+  return $count
+}
+
+# The buffers that the ports drive or are driven by
+proc port_buffers {} {
+  set insts {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "CORE"} {
+        lappend insts $inst
+      }
+    }
+  }
+  return [lsort -unique $insts]
 }
 
 # ===========================================================================
@@ -64,6 +187,24 @@ if {$route_stage eq "groute"} {
   read_constraints
   report_groups "groute, before repair"
   report_sections "groute, before repair"
+
+  # Clock trim, in two rounds at most: the second takes up what the first
+  # left, with the delay of a buffer that the first one measured at its pin
+  set offsets [slice_offsets ss]
+  report_slice_offsets "groute, before trim" $offsets
+  set trims [slice_trims $offsets]
+  for {set round 1} {$round <= 2 && [dict size $trims] > 0} {incr round} {
+    global_route -start_incremental
+    insert_trims groute$round $trims
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+    estimate_parasitics -global_routing
+    read_constraints
+    set before  $offsets
+    set offsets [slice_offsets ss]
+    report_slice_offsets "groute, trim round $round" $offsets
+    set trims [slice_trims_again $before $offsets $trims]
+  }
 
   # Repair on the global routes
   # Hold is left as the tree's stage repaired it. On these routes the tree
@@ -278,7 +419,28 @@ if {$route_stage eq "eco"} {
   set eco_rounds      5
   set eco_hold_margin 20
   set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+  # The port buffers keep their cells through the repair. On run r40 it
+  # resized 110 of the 1,838 output buffers into HB delay cells for hold,
+  # and two of them, HB1xp67 and HB2xp67, broke the 320 ps slew limit at SS
+  # with the shift mode's 10 fF load; hold is then mended ahead of them.
+  set port_buffers [port_buffers]
+  foreach inst $port_buffers {
+    $inst setDoNotTouch 1
+  }
+  puts "eco: [llength $port_buffers] port buffers kept from the repair"
   source $::env(ECO_HOOK)
+  foreach inst $port_buffers {
+    $inst setDoNotTouch 0
+  }
+  set delay_ports 0
+  foreach inst $port_buffers {
+    if {[string match HB* [[$inst getMaster] getName]]} {
+      incr delay_ports
+    }
+  }
+  if {$delay_ports > 0} {
+    error "eco: $delay_ports port buffers are delay cells after the repair"
+  }
   puts "eco: [detailed_route_num_drvs] violations left by the router"
   save_stage $this_stage
 }
@@ -287,20 +449,54 @@ if {$route_stage eq "eco"} {
 # Fill and final layout
 # ===========================================================================
 if {$route_stage eq "final"} {
-  # Hold ECO, margins in ps
   source flow/seq_top/hold_eco.tcl
-  set hold_eco_margin 6
+  define_process_corner -ext_model_index 0 X
+  set extract {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::build_dir/6_5_eco_hold.spef
+    read_spef $::build_dir/6_5_eco_hold.spef
+    read_constraints
+  }
+
+  # Output ports driven by a delay cell: the eco stage's hold repair puts
+  # its cells ahead of a port as well (on run r40 an HB1xp67 drove
+  # tcp1_tx_tdata[200]), and a delay cell is too weak for the shift mode's
+  # 10 fF. Each such driver becomes a buffer, and the hold ECO below makes
+  # up the delay ahead of it.
+  set port_buffer BUFx2_ASAP7_75t_R
+  port_drivers_to_buffers $port_buffer
+
+  # Clock trim on the extracted wires, in two rounds at most, as on the
+  # global routes
+  eval $extract
+  set offsets [slice_offsets ss]
+  report_slice_offsets "final, before trim" $offsets
+  set trims [slice_trims $offsets]
+  for {set round 1} {$round <= 2 && [dict size $trims] > 0} {incr round} {
+    eco_insert trim_final_$round $trim_buffer $trims 1
+    eval $extract
+    set before  $offsets
+    set offsets [slice_offsets ss]
+    report_slice_offsets "final, trim round $round" $offsets
+    set trims [slice_trims_again $before $offsets $trims]
+  }
+
+  # Hold ECO at FF in both modes, margins in ps. On run r40 sign-off read
+  # the shift mode's worst end 10 ps later than the flow's extraction did
+  # (-3.4 ps against +6.6 ps), hence the margin.
+  set hold_eco_margin 12
+  set hold_eco_scenes {ff ff_shift}
   set hold_eco_floor  -100
   set hold_eco_cost   35
   set hold_eco_cell   BUFx2_ASAP7_75t_R
   set hold_eco_gain   12
   set hold_eco_rounds 4
-  define_process_corner -ext_model_index 0 X
-  hold_eco {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $::build_dir/6_5_eco_hold.spef
-    read_spef $::build_dir/6_5_eco_hold.spef
-    read_constraints
+  hold_eco $extract
+  set delay_drivers [lmap inst [output_drivers] {
+    expr {[string match HB* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+  }]
+  if {[llength $delay_drivers] > 0} {
+    error "final: output ports driven by delay cells: $delay_drivers"
   }
 
   # Fillers of all three threshold flavours and no decap cells, which can
@@ -344,6 +540,12 @@ if {$route_stage eq "final"} {
 # ===========================================================================
 if {$route_stage eq "final" && $extracted} {
   report_groups $route_stage
+  foreach scene {ss_shift ff_shift} {
+    set corner [sta::find_scene $scene]
+    puts [format "%s: %s setup WNS %.1f ps, hold WNS %.1f ps TNS %.2f ns" $route_stage $scene \
+      [expr {[sta::worst_slack_scene $corner max] * 1e12}] [expr {[sta::worst_slack_scene $corner min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $corner min] * 1e9}]]
+  }
   report_balance $route_stage
   foreach scene {ss ff} {
     report_clock_latency -scenes $scene

@@ -38,6 +38,7 @@ seq_slice m9   07d4a7d    GDS            +8.0      0         +11.6     0        
 seq_slice s7   5e39c0d    sign-off       +3.1      0         +9.1      0          0      20,201      Port slice mends, 10
 seq_slice s8   b95eacd    sign-off       +3.1      0         +9.1      0          0      20,201      Port slice mends, 12
 seq_slice s9   87427c1    sign-off       +3.1      0         +9.1      0          0      20,201      Port slice mends, 13
+seq_slice s10  2703a79    sign-off       +3.1      0         +9.1      0          0      20,201      Port slice mends, 14
 seq_top   2    working    placement      -390.4    -30.6     not timed 9,626      --                 Top placement, run 2
 seq_top   9    c9d795d    placement      -91.5     -0.24     not timed 2          --                 Top placement, run 9
 seq_top   ci   6f195e4    placement      -40.2     -0.11     not timed not run    --                 this table (make ci)
@@ -124,6 +125,10 @@ seq_top   ci14 55b2485    GDS, extracted -139.8    -148.71   -2.1      0        
 seq_top   r40  87427c1    GDS, extracted -139.8    -148.71   -2.1      0          0                  Port slice mends, 13
 seq_top   s9   87427c1    sign-off       -130.6    -86.13    -3.4      0          0      11,421      Port slice mends, 13
 seq_top   ci15 43682c1    GDS, extracted -139.8    -148.71   -2.1      0          0                  Port slice mends, 13
+seq_top   r41  2703a79    GDS, extracted -100.0    -48.59    +12.0     0          0                  Port slice mends, 14
+seq_top   s10  2703a79    sign-off       -82.3     -28.31    +8.5      0          0      11,114      Port slice mends, 14
+seq_top   e10  e20aa25    sign-off, cut  --        --        --        --         --                 Port slice mends, 14
+seq_top   ci17 e20aa25    GDS, extracted -100.0    -48.59    +12.0     0          0                  Port slice mends, 14
 ========= ==== ========== ============== ========= ========= ========= ========== ====== =========== ===============================
 
 Slice run v1 is the slice with its V4 vias off the memories' pin edges,
@@ -172,7 +177,14 @@ that ``make signoff SIGNOFF_CORES=8`` built at 87427c1 from an empty
 build folder, and slice run s9 and top run s9 the whole sign-off runs
 that it then made (2,946 s and 8,828 s); ci15 is CI's run of 43682c1
 from a clean checkout (CI PASS in 82 min 9 s beside s9), which wrote the
-same final DEF files of both levels as that build. m1's figures are those
+same final DEF files of both levels as that build. Top run r41 is the flow
+of 2703a79 from the global route on r40's build folder, whose earlier
+stages it shares; slice run s10 and top run s10 are the whole sign-off
+runs that ``make signoff SIGNOFF_CORES=8`` made at 2703a79 on that
+folder (top 10,063 s); e10 is sign-off's electrical check alone on
+r41's layout after e20aa25 removed the row ``seq_top:electrical``; ci17 is CI's run of e20aa25 from a clean
+checkout (CI PASS in 86 min 11 s beside s10), which wrote the same
+final DEF files of both levels as r41's build. m1's figures are those
 of the global route, where its detailed route stopped. The area of s5 is
 its cell area in um2. Top runs r13 to r20 were
 made on r12's placement, and r21 and r22 on the placement that v1's views

@@ -631,8 +631,8 @@ levels as m9 and r39. Of the project's steps after the sign-off runs,
 across the corners and modes); its remaining steps ``slvt-slice`` and
 ``ir-slice`` were run after it and pass. Every other step passes.
 
-13 Both levels signed off from an empty build folder (r40, s9)
---------------------------------------------------------------
+13 From an empty build folder: slice SIGNOFF PASS, top SIGNOFF OPEN (r40, s9)
+-----------------------------------------------------------------------------
 
 The top's sign-off configuration names the slice's timing view at SS, TT
 and FF. ``make signoff`` now builds all three before the top's whole run,
@@ -690,3 +690,137 @@ figures as separate steps, was not run again whole.
 CI's run of 43682c1 from a clean checkout (ci15, env -i, empty HOME,
 4,929 s beside s9) passed and wrote the same final DEF files of both
 levels as r40's build.
+
+14 Slice clock trim on routed wires, hold in both modes (r41, s10): slack met but for SS setup
+----------------------------------------------------------------------------------------------
+
+The top's tree stage trims each slice's clock pins to the top registers'
+mean arrival on placement estimates. On the global routes those
+estimates proved short for the top's own tree: the capacitance of its
+upper nets rose by half or more, and its registers came out 135 ps later
+at SS, while the core_clk pins of slices 0 and 1, near the clock port,
+kept their arrival. Those two slices' registers then stood 118 and 131 ps
+before the mean at SS on the global routes of r40 (125 and 134 ps on its
+final extraction). The flow now trims the slice pins again where they
+are timed on routed wires (2703a79):
+
+- the global-route stage, before its repair, gives each slice pin whose
+  registers come more than half a trim buffer (BUFx2, about 30 ps at SS)
+  before the mean at SS as many trim buffers in series as its offset
+  asks for, and then a second round with the delay of a buffer that the
+  first measured at that pin;
+- the final stage does the same on the extracted wires of the routed top,
+  inserting, placing and routing the buffers with the hold ECO's own
+  routines, ahead of the hold ECO.
+
+The eco and final stages also load the scan shift mode (its SDC, at SS and
+FF), so that the eco stage's repair sees the shift mode's 10 fF output
+loads and hold ends, and the hold ECO times FF in both modes, with a margin
+of 12 ps where it was 6 ps: sign-off read the shift mode's worst end of
+r40 (``host_rx_tready`` to ``u_merge.out_valid_q``) at -3.4 ps where the
+flow's extraction gave +6.6 ps. The eco stage keeps the port buffers from
+its repair, which on r40 had resized 110 output buffers into HB delay
+cells, and fails if a kept port buffer is a delay cell afterwards (given
+r40's eco database and a repair hook that does nothing, it fails with
+939). The final stage puts a BUFx2 in place of any delay cell that drives
+an output port before its hold ECO (936 on r40's eco database, none on
+r41) and fails if one is left.
+
+Trials, in scratch folders whose scripts are not committed: the final
+stage of 2703a79 on r40's eco database swapped 936 output drivers, put 12
+trim buffers and 1,285 hold ECO cells, and ended at -122.6 ps at SS and
++2.6 ps at FF, with slices 0 and 1 still 85 and 89 ps early at FF, since
+their outputs kept the eco stage's delay cells. 
+r41 is ``make final-top`` at 2703a79 on r40's build folder (the stages up
+to the tree are unchanged and were not run again); ``make signoff`` then
+found it built. Figures in ps on the flow's own timing:
+
+=================================== ============================ =========================
+Figure                              r40                          r41
+=================================== ============================ =========================
+Global route, slices 0 and 1 (SS)   -117.8, -130.9 +10.0, -5.8   
+Global route after repair, SS WNS   -221.0                       -197.9
+Global route after repair, TNS (ns) -122.97                      -60.39
+Eco stage end, SS WNS               -140.1                       -80.9
+Final, slices 0 to 3 at SS          -133.5, -125.1, -29.2, -41.3 +19.6, +27.7, -8.2, +17.7
+Final, slices 0 to 3 at FF          -137.2, -142.7, -28.7, -39.5 -47.6, -53.2, -7.7, +1.5
+Final SS setup, worst               -139.8                       -100.0
+Final SS setup, TNS (ns)            -148.71                      -48.59
+Final SS setup, top registers       -72.5                        -83.7
+Final SS setup, into the slices     -139.8                       -76.7
+Final SS setup, out of the slices   -129.2                       -100.0
+Final FF hold, functional mode      -2.1                         +12.0
+Final FF hold, shift mode           not timed                    +12.0
+Hold ECO cells                      1,812                        456
+Trim buffers, groute and final      none                         16 and 1
+=================================== ============================ =========================
+
+The global-route trim took slices 0 and 1 to within half a buffer of the
+mean at SS, and the repair there and on extracted wires then started from
+balanced slices: the eco stage ended at -80.9 ps, and the hold ECO needed
+456 cells where it needed 1,812. A trim buffer is a cell, whose delay
+falls by half from SS to FF, while the offset that it takes up lies in
+the wires of the top's tree, which keep theirs; at FF slices 0 and 1 stay
+48 and 53 ps before the mean, and the hold ECO mends their outputs to
++12.0 ps. On the extracted wires the top registers' mean came 41 ps
+earlier than on the global routes and the pins of slices 0 and 1 only 31
+and 8 ps earlier, so those slices stand 20 and 28 ps after the mean at
+SS, which no trim takes back. The final stage put one trim
+buffer on slice 3's core_clk pin, 15.6 ps early, which took it to 17.7 ps
+late (the buffer measured 33.3 ps on the extracted wires, not 30): slice
+3's outputs to ``tcp3_tx_tuser`` are the flow's worst paths at -100.0 ps,
+where the slice itself takes 362 ps of the 480 ps that the output budget
+leaves, and its inputs end at -48.6 ps. ``seq_top_r41.png`` shows r41's
+layout (``make image-final-top``).
+
+``make signoff SIGNOFF_CORES=8`` was run at 2703a79 on r40's build folder
+(230 min). It ran the slice's whole run (slice run s10: SIGNOFF PASS with
+s9's figures, +3.1 ps setup, +9.1 ps hold, 168.15 mW) beside r41's later
+stages, found r41 built, and made the top's whole run (top run s10,
+10,063 s, beside CI's run ci16, which was stopped in its eco stage, and
+then ci17). The top gives SIGNOFF FAIL with 26 checks passed: slack is
+open on one item, ir on its tool row, and electrical fails only because
+nothing fails under its row any more (``nothing fails under the pending
+row seq_top:electrical: remove the row``); e20aa25 removes that row.
+With the row removed, ``signoff run signoff/seq_top.toml --only
+electrical -j 4 --out build/signoff/electrical-top`` on the same layout
+(run e10, 1,873 s) gives PASS on all 13 items.
+``seq_top_signoff_s10.txt`` is an excerpt.
+
+================================== ================= =================
+Figure                             s9 (r40)          s10 (r41)
+================================== ================= =================
+Setup at SS, worst                 -130.6 ps         -82.3 ps
+Setup at SS, ends and TNS          2,543, -86.13 ns  1,062, -28.31 ns
+Output setup at SS                 -24.7 ps, 17 ends met
+Setup at TT                        -29.1 ps, 13 ends met
+Setup at FF                        met               met
+Hold at FF, functional mode        met               met
+Hold at FF, shift mode             -3.4 ps, 2 ends   met
+Hold, worst of both modes          -3.4 ps           +8.5 ps
+Electrical                         2 pins over       every item passes
+Power at the workload              718.02 mW         718.03 mW
+IR drop, VDD and VSS               8.854%, 7.331%    8.854%, 7.331%
+================================== ================= =================
+
+Against s6 on r27 (-105.3 ps at SS on 747 ends, -17.53 ns; TT and FF
+met; hold -0.254 ps at FF), setup at SS is 23.0 ps better on its worst
+end and worse in total (1,062 ends, -28.31 ns), TT and FF are met and
+hold is met at FF in both modes. The worst end is now the top's own
+register path from the split's port stage to slice 3's far stage
+(``u_split.port_data_q[124]`` to ``u_split.g_far[3].payload_q[220]``),
+which the slice clocks do not touch. The electrical check, which the
+flow now also runs in the shift mode, passes at every corner and mode.
+
+Of the project's steps after the sign-off runs, ``clock-slew-slice``
+fails on its listed miss ``seq_slice-clock-slew`` and ``ir-top`` on its
+listed miss ``seq_top-ir`` (VDD 3.186% and VSS 2.571% against 2.5%;
+1.642% and 1.115% at the slices), and every other step passes: the
+spare checks (the top 2,618 spares, 3.21% of 81,655 cells, farthest
+20.0 um), the scan flushes, the equivalence proofs, and flat timing of
+the placed top (+10.1 ps setup at SS, -6.3 ps hold at FF, the listed
+``flat-timing-5_place-hold``), whose placement r41 shares with r40.
+
+CI's run of e20aa25 from a clean checkout (ci17, env -i, empty HOME)
+passed in 86 min 11 s beside s10 and wrote the same final DEF files of
+both levels as r41's build.

@@ -10,31 +10,33 @@ at the SS corner as two levels: a port slice (`seq_slice`, 20 SRAM macros),
 hardened once and placed four times, and an L-shaped top (`seq_top`, 2 SRAM
 macros) that joins them.
 
-<img src="runs/seq_top_r39.png" alt="Routed top level of run r39 with the four mended slices and the placement density of the top's own cells" width="420">
+<img src="runs/seq_top_r41.png" alt="Routed top level of run r41 with the four mended slices and the placement density of the top's own cells" width="420">
 
 ## Status
 
 The figures of this page come from `make signoff SIGNOFF_CORES=8` at
-87427c1, run from an empty build folder: it built both levels (the top's
-layout is run r40) and ran the whole sign-off of the slice (run s9) and
-then of the top (run s9), recorded in `runs/signoff.csv`. They equal those
-of the runs s8 on r39's layout at 55b2485, whose flow scripts are the same.
-The slice is signed off: SIGNOFF PASS in both modes. The top is not
-signed off: its run gives SIGNOFF OPEN, with 26 checks passed, among them
-levels, drc, lvs, routing, crossings, clocks and power, and electrical,
-slack and ir open on their rows; electrical misses on two output buffers
-in the shift mode. Setup misses
-by 130.6 ps at SS on 2,543 ends and by 29.1 ps at TT on 13 ends; hold is
-met at FF in the functional mode and misses by 3.4 ps on 2 ends in the
-shift mode. Each slice counts in the top's power and ir checks at the
-168.1 mW of its own run, and the top draws 718.0 mW. A row that names r39 or
-the runs s8 gives figures that r40 and the runs s9 repeat; the slice's
-layout is m9's, of 07d4a7d, which later commits do not change. Commits
-after 55b2485 change the sign-off targets of the Makefile, add the check
-of their inputs, and change records, documents and rows of
-`signoff/pending`. `runs/runs.rst` lists every run and its record;
-*Port slice mends* (`runs/seq_slice_mends.rst`) gives the faults, their
-tests and the runs of this change.
+2703a79: it built both levels (the top's layout is run r40's up to its
+clock tree and run r41 from its global route on) and ran the whole
+sign-off of the slice (run s10) and then of the top (run s10), recorded
+in `runs/signoff.csv`. The slice is signed off: SIGNOFF PASS in both
+modes, with the figures of its runs s8 and s9. The top is not signed off:
+its run gives SIGNOFF FAIL, with 26 checks passed, among them levels,
+drc, lvs, routing, crossings, clocks and power. Slack is open on one item:
+setup misses by 82.3 ps at SS on 1,062 ends (TNS -28.31 ns), on the top's
+own register paths from the split's port stage to slice 3's far stage;
+setup at TT and FF, the outputs' own check and hold at FF in both modes
+are met. Electrical passes every item, and fails only on its row in
+`signoff/pending`, under which nothing failed any more; e20aa25 removes
+that row, and on the same layout `signoff run signoff/seq_top.toml --only
+electrical` then passes all 13 items (run e10, `--out
+build/signoff/electrical-top`). No whole run has been made since. ir is open on its
+tool row. Each slice counts in the top's power and ir checks at the
+168.1 mW of its own run, and the top draws 718.0 mW. The slice's layout
+is m9's, of 07d4a7d, which later commits do not change. Commits after
+2703a79 change rows of `signoff/pending`, records and documents.
+`runs/runs.rst` lists every run and its record; *Port slice mends*
+(`runs/seq_slice_mends.rst`) gives the faults, their tests and the runs
+of this change.
 
 The slice's replay compares a request's MsgSeqNum values in sending order
 across the wrap from 999,999,999 to 0, only the first well-formed MsgType
@@ -49,16 +51,19 @@ band's fence beside the core reset state that it takes in, and nets that
 repair leaves as one hop across a slice, memory or channel are planned
 anew along the bands; the final stage finds none. The router takes first
 the nets with a load 40 um or more from their driver that miss setup on
-the global routes, and the top's own register paths, the split's port
-stage to slice 3's far stage among them, end at -72.5 ps in the flow. The
-repair on extracted wires runs its added rounds for limits, with a hold
-aim of 20 ps, and the final stage's hold ECO chains delay cells on the pin
-of each failing path with the most setup slack, down to a floor of
--100 ps at SS. The routed top misses setup by 139.8 ps at SS in the flow
-and by 130.6 ps in sign-off, on the paths into and out of slices 0 and 1
-at the tcp0 and tcp1 ports: the top's tree clocks those slices' registers
-125 to 134 ps before its own registers' mean arrival at SS. In the flow
-hold misses at FF by 2.1 ps on the output `tcp1_tx_tlast`.
+the global routes. The global-route stage and the final stage each trim
+the slices' clock pins to the top registers' mean arrival at SS, on the
+global routes and on the extracted wires, with buffers in series beside
+the pins. The repair on extracted wires and the final stage time the scan
+shift mode besides the functional one; the repair keeps the port buffers
+as they are, with a hold aim of 20 ps, and the final stage's hold ECO
+chains delay cells on the pin of each path that misses 12 ps of hold at
+FF in either mode with the most setup slack, down to a floor of -100 ps
+at SS, after any delay cell that drives an output port has been made a
+buffer. In the flow the routed top (r41) misses setup by 100.0 ps at SS,
+on slice 3's outputs to `tcp3_tx_tuser`, where the slice itself takes
+362 ps of the 480 ps that the output budget leaves, and meets hold at FF
+by 12.0 ps in both modes.
 
 The top's spare check runs on its final layout in its clock-tree mode,
 and a scan flush shifts the top's final netlist through all 18 chains,
@@ -68,9 +73,9 @@ slice 3 and VSS 7.331% at slice 0, a tool item. The project's own check
 of the top's final layout (`make ir-top`, below) stands in: with each
 slice at its power from its whole sign-off run, the cells that drive the
 top's clock nets at their own power and the top's other cells at the rest
-of its recorded power, it misses too, with VDD 3.200% and VSS 2.571%, and
-1.642% and 1.115% at the slices. The hold ECO is a stage of the flow; no
-other ECO script or metal patch exists. Revision B is not built. Open
+of its recorded power, it misses too, with VDD 3.186% and VSS 2.571%, and
+1.642% and 1.115% at the slices. The clock trim on extracted wires and the hold ECO are stages of the
+flow; no other ECO script or metal patch exists. Revision B is not built. Open
 items stand in `signoff/pending`.
 
 | Work | State |
@@ -80,11 +85,11 @@ items stand in `signoff/pending`.
 | Testbench, twelve runs, passing at both levels; coverage and mutants pass | closed |
 | Slice placed, routed, GDS, spares, scan | closed |
 | Slice whole sign-off run | closed: SIGNOFF PASS on the slice of 07d4a7d (run s8) |
-| Top placed within 5% of the period | met: +24.51 ps (run r30, whose placement r35 and r39 share) |
-| Top clock tree, routing and GDS | closed in CI: common trunk, late long nets routed first, no router violation, repair and hold ECO on extracted wires, extracted timing |
+| Top placed within 5% of the period | met: +24.51 ps (run r30, whose placement r35, r39 and r41 share) |
+| Top clock tree, routing and GDS | closed in CI: common trunk, slice clock trim on global routes and extracted wires, late long nets routed first, no router violation, repair and hold ECO on extracted wires in both modes, extracted timing |
 | Top spares and scan flush on the final layout | closed in CI |
-| Top whole sign-off run | open: s9 on r40 (SIGNOFF OPEN) passes 26 checks, levels among them; electrical (two pins), slack and ir open on their rows |
-| Top IR drop | open: sign-off's check (s8) feeds each slice at the centres of its straps, a tool item; the project's own check misses (VDD 3.200%, VSS 2.571%, listed) |
+| Top whole sign-off run | open: s10 on r41 (SIGNOFF FAIL) passes 26 checks, levels among them; slack (SS setup) and ir open on their rows; electrical passes every item and failed on its stale row, which e20aa25 removes (run e10 with the row gone: PASS) |
+| Top IR drop | open: sign-off's check (s10) feeds each slice at the centres of its straps, a tool item; the project's own check misses (VDD 3.186%, VSS 2.571%, listed) |
 | Top timing closure, flat timing after routing, revision B | open |
 
 ## RTL freeze
@@ -114,13 +119,13 @@ memory paths are estimates.
 | Slice DRC, LVS, routing, equivalence, electrical, port-register skew | clean | pass (drc on its sample of 131 of 651 windows; port-register skew 34.1 ps against 37.0 ps) | sign-off, run s8 (07d4a7d) |
 | Slice power at the workload | none | 168.1 mW | sign-off, run s8 (07d4a7d) |
 | Top setup, placed | WNS no worse than -37 ps | +24.51 ps | `make slack-top` in CI run ci14 (55b2485), the placement of r30 |
-| Top setup and hold, flat across the routed slices and the placed top | no negative slack | +10.1 ps setup at SS, -6.3 ps hold at FF (listed) | `make flat-timing` on r39's build folder (55b2485), the placement of r30 |
-| Top setup and hold, routed | no negative slack | -139.8 ps setup at SS (TNS -148.71 ns, listed), +14.6 ps at FF; hold +17.1 ps at SS and -2.1 ps at FF (listed), on extracted wires | `make final-top`, run r39 (55b2485) |
-| Top setup and hold, signed off | no negative slack | -130.6 ps setup at SS (2,543 ends, -86.13 ns; outputs -24.7 ps on 17), -29.1 ps at TT (13 ends), met at FF; hold met at FF in the functional mode, -3.4 ps in the shift mode on 2 ends, `host_rx_tready` to the merge's output valid register (listed) | the top's whole sign-off run s8 on r39's layout |
-| Top slew, capacitance and fanout, signed off | Liberty's and the SDC's limits | miss: 327.7 ps and 327.3 ps at SS in the shift mode at two output buffers of tcp2 against 320 ps (listed); every other item passes | sign-off's electrical check, runs s8 on r39's layout and s9 on r40's |
-| Top static IR drop | 2.5% | own check: VDD 3.200%, VSS 2.571% (listed), and 1.642% and 1.115% at the slices (slices at 168.1 mW each, the top's clock cells at their own 15.7 mW); sign-off: VDD 8.854% and VSS 7.331% at the slices, each slice's current fed at the centres of its straps (tool item, listed) | `make ir-top` on r39's layout with s8's power; sign-off's ir check, run s8 |
-| Top DRC, LVS, routing, equivalence, crossings, clocks, constraints, levels | clean | pass (drc on its sample of 1,102 of the die's 5,508 windows; lvs traced to the cells' and the slices' pins) | the top's whole sign-off run s8 on r39's layout |
-| Top power at the workload | none | 718.0 mW, each slice at 168.1 mW | the top's whole sign-off run s8 |
+| Top setup and hold, flat across the routed slices and the placed top | no negative slack | +10.1 ps setup at SS, -6.3 ps hold at FF (listed) | `make flat-timing` in `make signoff` at 2703a79, the placement of r30 |
+| Top setup and hold, routed | no negative slack | -100.0 ps setup at SS (TNS -48.59 ns, listed), +95.8 ps at FF; hold +39.3 ps at SS and +12.0 ps at FF in both modes, on extracted wires | `make final-top`, run r41 (2703a79) |
+| Top setup and hold, signed off | no negative slack | -82.3 ps setup at SS (1,062 ends, -28.31 ns; the top's own register paths, listed); outputs, TT and FF met; hold met at FF in both modes (+8.5 ps worst) | the top's whole sign-off run s10 on r41's layout |
+| Top slew, capacitance and fanout, signed off | Liberty's and the SDC's limits | pass at SS, TT and FF in both modes | sign-off's electrical check, run s10 and, without the stale row, run e10 on r41's layout |
+| Top static IR drop | 2.5% | own check: VDD 3.186%, VSS 2.571% (listed), and 1.642% and 1.115% at the slices (slices at 168.1 mW each, the top's clock cells at their own 15.7 mW); sign-off: VDD 8.854% and VSS 7.331% at the slices, each slice's current fed at the centres of its straps (tool item, listed) | `make ir-top` on r41's layout with s10's power; sign-off's ir check, run s10 |
+| Top DRC, LVS, routing, equivalence, crossings, clocks, constraints, levels | clean | pass (drc on its sample of 1,102 of the die's 5,508 windows; lvs traced to the cells' and the slices' pins) | the top's whole sign-off run s10 on r41's layout |
+| Top power at the workload | none | 718.0 mW, each slice at 168.1 mW | the top's whole sign-off run s10 |
 | Live latency, host_tx to tcpN_tx | at most 12 cycles | 10 cycles | bench `+test=workload` |
 | Host beats per cycle, each direction | 1.0 | 1.0 and 1.0 | bench `+test=workload` |
 | Cells per slice | about 66,000 | 78,088 synthesized, 1 engine | `make counts`, run m9 |
@@ -131,7 +136,7 @@ memory paths are estimates.
 | Plain channels between slices | at most 12 um | 4.86 um (r39) | `make channels-top` |
 | Mutants caught, all modules and control | 85% and 70% | slice 29 of 30 and 20 of 20 (s8); top 29 of 30 and 20 of 20 (s8); the slice's survivor is proven equivalent, the top's is unreachable with one engine (listed) | sign-off mutants check; `make proof-reserve` |
 | RTL lines and branches covered | 90% | pass at both levels | sign-off, runs s8 (07d4a7d and 55b2485); `make ci` |
-| Spare cells, and the farthest cell from a spare of each type | at least 2% of logic cells, within 25 um | slice 3,240 (2.44% of 132,990) after routing, 17.3 um (m9); top 2,618 (3.07% of 85,308) on the final layout with its clock tree, 20.0 um (r39) | `make spares-slice spares-top` |
+| Spare cells, and the farthest cell from a spare of each type | at least 2% of logic cells, within 25 um | slice 3,240 (2.44% of 132,990) after routing, 17.3 um (m9); top 2,618 (3.21% of 81,655) on the final layout with its clock tree, 20.0 um (r41) | `make spares-slice spares-top` |
 
 ## Building and testing
 
@@ -157,19 +162,20 @@ spare check on the final layout and its clock tree, and the scan flush of
 the top's final netlist through all 18 chains with its bad inputs; the
 sign-off command's early checks on each level's placed design;
 and the figure scripts' tests, flat timing, utilization, SLVT shares, the
-slice's clock tree and the top's channels. It took 82 min 9 s on this
-machine from a clean checkout of 43682c1 (env -i, empty HOME; run ci15,
-beside the top's whole sign-off run s9) and wrote the same final layouts
-of both levels as r40's build. Commits after 43682c1 change the steps of
-`make signoff`, records and documents. `make model` runs the protocol
+slice's clock tree and the top's channels. It took 86 min 11 s on this
+machine from a clean checkout of e20aa25 (env -i, empty HOME; run ci17,
+beside the top's whole sign-off run s10) and wrote the same final layouts
+of both levels as r41's build. Commits after e20aa25 change records and
+documents. `make model` runs the protocol
 models (outside CI).
 
 `make signoff` first runs `make signoff-inputs`, then builds both levels,
 the slice's timing views at SS, TT and FF among them, and runs the whole
 sign-off of each, slice first, with `--record`, then the project's own
-checks and each figure as a step of its own. Two steps fail on listed
-misses: `clock-slew-slice` on the slice's clock slew, and `ir-top` on the
-top's own drop check. Only
+checks and each figure as a step of its own. At 2703a79 it ran 230 min
+and three steps failed: `signoff-top` (SIGNOFF FAIL, above),
+`clock-slew-slice` on the listed slice clock slew, and `ir-top` on the
+top's own drop check, a listed miss. Only
 SIGNOFF PASS from that command counts as signed off.
 
 The project needs the installed ASAP7 kit and OpenROAD flow scripts
